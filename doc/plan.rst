@@ -1,0 +1,200 @@
+Aldeburgh-CORR design plan
+==========================
+
+Aldeburgh-CORR is the correlator core of a geodetic reference-station
+receiver. Three band PHYs (L1/E1/B1, L2, L5/E5) deliver 8-bit I/Q samples at
+100 Msps. The block aligns the three lanes on their epoch markers, stores each
+1,024-sample epoch in double-buffered sample banks, and correlates every epoch
+against 88 channels in eight time-multiplexed engines at 1.2 GHz. A tone
+tracker measures the common sampling-clock timing error of each 16-sample
+group from a reference tone present in every band, and each engine removes
+that error from its carrier phase. Firmware closes the tracking loops through
+two AXI4-Streams and configures the block over a register ring.
+
+What is seen at the ports and registers is specified in the interface
+document. This plan covers the structure, the internal interfaces, the
+schedule and the physical design.
+
+Units and files
+---------------
+
+Every module sits in its own file under ``rtl/``, named after the module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Copies
+     - Domain
+     - Job
+   * - ``aldeburgh_corr``
+     - 1
+     - all
+     - top level: reset synchronizers, memories, broadcast registers
+   * - ``corr_engine``
+     - 8
+     - core
+     - hardened partition: NCOs, wipe-off, early/prompt/late sums
+   * - ``lane_rx``
+     - 3
+     - lane and core
+     - 16-entry elastic buffer with Gray pointers, lane status
+   * - ``lane_aligner``
+     - 1
+     - core
+     - marker hunt, deskew, common pop, commit, exit-spread monitor
+   * - ``bank_writer``
+     - 1
+     - core
+     - packs four samples a word, writes the write set
+   * - ``bank_reader``
+     - 1
+     - core
+     - reads the read set, captures beside the banks, broadcasts samples
+   * - ``tone_tracker``
+     - 1
+     - core
+     - tone mixing, CORDIC, timing error, history writes
+   * - ``block_seq``
+     - 1
+     - core
+     - block and slot schedule, blank blocks, time base
+   * - ``chan_mgr``
+     - 1
+     - core
+     - increment records, state ports, dump collector and queues, stream out
+   * - ``ring_node``
+     - 1
+     - ring and core
+     - ring frames, registers, configuration and status crossings
+   * - ``sync_2ff``, ``reset_sync``, ``clock_gate``
+     - many
+     - any
+     - cell wrappers
+   * - ``mem_bank``, ``mem_hist``, ``mem_state``
+     - 14, 2, 4
+     - core
+     - SRAM wrappers (the dump queues use ``mem_bank``)
+
+Internal interfaces
+-------------------
+
+Memory wrappers
+~~~~~~~~~~~~~~~
+
+``mem_bank`` (128 x 64, macro ``fakeregfile_128x64``) and ``mem_hist``
+(64 x 64, macro ``fakeregfile_64x64``) have one write and one read port on the
+same clock: ``clk``, ``wen``, ``waddr``, ``wdata``, ``ren``, ``raddr``,
+``rdata``. A read returns data on ``rdata`` one cycle after ``ren``, and
+``rdata`` holds until the next read. A read and a write of the same address in
+one cycle return the old data. ``mem_state`` (64 x 256, macro
+``fakeram7_64x256``) has one port: ``clk``, ``cen``, ``wen``, ``addr``,
+``wdata``, ``rdata``, with the same read latency.
+
+Each macro has its own behavioural model under ``rtl/models/``, used in
+simulation only. The kit's models have the wrong ports or none.
+
+Aligned sample stream
+~~~~~~~~~~~~~~~~~~~~~
+
+``lane_aligner`` gives the bank writer and the tone tracker one stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``pop``
+     - a sample of all three bands this cycle; the aligner keeps pops at
+       least 8 cycles apart
+   * - ``pop_data[47:0]``
+     - ``{L5, L2, L1}``, each ``{Q[7:0], I[7:0]}``
+   * - ``pop_index[9:0]``
+     - sample number in the epoch
+   * - ``commit``
+     - with ``pop`` at index 0: the previous epoch is complete
+   * - ``abort``
+     - alignment was lost; the epoch being written is discarded
+   * - ``aligned``
+     - level
+
+``bank_writer`` keeps ``write_set``, toggled by ``commit``, and passes it to
+the tracker and the reader.
+
+Engine ports
+~~~~~~~~~~~~
+
+Every engine input and output is registered inside the engine, so each port
+costs one cycle each way. Latencies below are counted at the engine's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - clock; reset already synchronized, used synchronously
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - test controls and chain input
+   * - ``scan_out``
+     - out
+     - chain output (0 in RTL)
+   * - ``samp_valid``
+     - in
+     - a sample this cycle; 1,024 consecutive cycles per slot
+   * - ``samp_data[47:0]``
+     - in
+     - the three band samples as in the aligned stream
+   * - ``slot_start``, ``slot_end``
+     - in
+     - with the first and the last sample of a slot
+   * - ``group_start``
+     - in
+     - with every sample whose number is a multiple of 16
+   * - ``blank``
+     - in
+     - with ``slot_start``: the block is blank
+   * - ``corr_load``, ``corr_data[15:0]``
+     - in
+     - timing error of the next group; at least 8 cycles before its
+       ``group_start`` and after the previous ``group_start``
+   * - ``ld_valid``, ``ld_beat[2:0]``, ``ld_data[63:0]``
+     - in
+     - load beat: 0 to 3 are word 0, 4 to 7 word 1, beat k of a word its bits
+       ``64k+63:64k``; all eight before ``slot_start``
+   * - ``xfer_sel[2:0]``
+     - in
+     - 0 to 3 select a beat of the word 0 to save, 4 to 7 a beat of the dump
+       body
+   * - ``xfer_data[63:0]``
+     - out
+     - the beat selected two cycles earlier
+   * - ``dump_due``
+     - out
+     - the slot's channel sends a dump record
+
+The engine's end state, and so ``xfer_data`` and ``dump_due``, is valid from
+16 cycles after ``slot_end`` until the next ``ld_valid``.
+
+Block schedule
+~~~~~~~~~~~~~~
+
+``block_seq`` starts a block at each commit, or at a blank timeout, and runs
+11 slots of 1,088 cycles. In each slot the first 64 cycles serve the state
+ports (saves and dumps of the previous slot, then loads), and 1,024 cycles
+carry samples. A last save window after slot 10 ends the block at cycle
+12,032, at least 128 cycles before the earliest next commit (12,288 less the
+pointer jitter). The bank reader reads one word per band every four cycles
+and shifts out four samples; it reads history entry ``g`` ahead of group
+``g``.
+
+Broadcast buses
+~~~~~~~~~~~~~~~
+
+Samples, corrections and slot control leave their source through one register
+and enter each engine tile through one more, on every branch, so all eight
+engines see them in the same cycle. From the bank reader's capture register to
+an engine's ``samp_data`` pin is two cycles on every branch.
