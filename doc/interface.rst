@@ -150,9 +150,12 @@ Blocks and the sample time base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engines process one block per epoch. The first commit after core reset
-starts block 0 and the time base. After that, a block starts at every commit,
-and also when no commit has come 12,288 + 256 core cycles after the previous
-block started. Such a block is *blank*: its samples and corrections are zero,
+starts block 0 and the time base. After that, a block is due every 12,288
+core cycles after the previous block start. A commit starts a block. When a
+block is due and no commit has come within 128 cycles, a *blank* block starts
+instead, and the next block is due 12,288 cycles after the time the blank one
+was due, so blank blocks keep the epoch cadence. A blank block's samples and
+corrections are zero,
 and each channel's NCOs and code generator advance by 1,024 samples as in any
 other block, so that phases and stamps keep following real sample time while
 alignment is lost. A channel whose dump period contains a blank block has the
@@ -657,5 +660,9 @@ Where requests meet
    * - A lane reset while aligned
      - alignment is lost, the block is discarded, the lane returns when both
        sides are out of reset
-   * - No commit for 12,544 cycles after a block started
+   * - No commit within 128 cycles after a block was due
      - a blank block runs
+   * - A commit while a block runs (only possible when a lane's markers
+       moved)
+     - in the block's last 128 cycles it waits for the block's end;
+       earlier, its epoch is not correlated and the cadence restarts from it

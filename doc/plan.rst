@@ -198,3 +198,78 @@ Samples, corrections and slot control leave their source through one register
 and enter each engine tile through one more, on every branch, so all eight
 engines see them in the same cycle. From the bank reader's capture register to
 an engine's ``samp_data`` pin is two cycles on every branch.
+
+Sizes and margins
+-----------------
+
+Epoch and block
+~~~~~~~~~~~~~~~
+
+A lane delivers one sample per 10 ns and the core runs 12 cycles in that
+time, so an epoch of 1,024 samples is exactly 12,288 core cycles and a group
+of 16 samples is 192 cycles. The engines need 11 slots of 1,024 sample cycles,
+11,264 cycles in all. Each slot also needs state-port time before its samples:
+two saves of four beats, two dump reads of four beats and two loads of eight
+beats per pair, which fit in 64 cycles with the memory's one-cycle read. So a
+slot is 1,088 cycles and the block, with the last save window, ends at cycle
+12,032.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Epoch (commit to commit)
+     - 12,288
+   * - Block (11 slots of 1,088, plus 64)
+     - 12,032
+   * - Spare before the next commit
+     - 256
+   * - Required spare (commit jitter from pointer synchronization)
+     - 128
+   * - Blank block after its due time
+     - 128
+
+The commit jitter comes from the write pointer's synchronizer. A sample
+becomes visible to the core two or three core cycles after its lane clock
+edge, so one epoch's commit moves by at most a few cycles. A lane reset can
+move it by a few sample periods, still well inside the 256 spare cycles. A
+blank block starts 128 cycles after its due time, so it never races a late
+commit, and still ends 128 cycles before the next block is due.
+
+Elastic buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+While the aligner hunts, the first lane to show its marker keeps filling
+until the last lane's marker arrives. With eight samples of lane skew, one
+sample of clock phase and the write pointer's synchronizer (a quarter of a
+sample), the earliest lane holds at most ten entries when the lanes align.
+The lane side sees the read pointer two lane cycles late, so it must count
+two more entries as used. That gives 12 of 16 entries, and the aligner's
+window of 10 samples (120 core cycles) is the most that 16 entries still
+cover.
+
+Broadcast latency
+~~~~~~~~~~~~~~~~~
+
+Samples, corrections and slot control each pass one register at the source
+and one at the tile entry, so every engine sees a sample two cycles after the
+bank reader's capture register presents it, whatever the engine's distance.
+Inside the engine each port adds one more cycle.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+Every clock has at most 350 ps of insertion delay and 80 ps of skew, counted
+at every register and SRAM clock pin at both levels. The engine's own tree is
+about 70 ps deep, so the top tree must deliver the engines' clock pins about
+70 ps before its own registers. The SRAMs' clock pins are joined to the
+register tree after the tree is built, so that they are clocked with the
+registers around them.
+
+IR drop
+~~~~~~~
+
+The block may lose 2% of the supply per rail. The engines take 0.5% and the
+top 1.5%, because their drops add. At 0.7 V that is 3.5 mV inside an engine
+and 10.5 mV at the top.

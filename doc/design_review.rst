@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row below is a case
+that broke the plan, the fix that went into the specification, and the test
+or run that covers it. Rows 11 to 15 come from a second reading of the plan
+against the requirements, done the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lane 1 is reset across a marker. Lanes 0 and 2 hold marker j+1 while
+       lane 1's first marker is j+2, 1,024 samples later, so their buffers
+       overflow and one bank word mixes two epochs.
+     - high
+     - The other lanes must show their marker within 10 samples (120 core
+       cycles) of the first, or all held markers are dropped and the hunt
+       restarts. A lane that is down takes no part.
+     - bench run ``lane_reset_marker``; ``reset_sweep``
+   * - 2
+     - Lane 2 slips one sample late at count 500. The swap after sample 1,023
+       would hand the engines shifted L5 samples.
+     - high
+     - Commit on the pop that carries all three markers of the next epoch.
+     - bench run ``slip``: the block is discarded and its dumps are blank
+   * - 3
+     - A core reset alone clears the read pointer while the lane's write
+       pointer stays at 21, so the core sees 21 entries in 16.
+     - medium
+     - Each elastic buffer is reset as one unit. Each side's reset is
+       synchronized into the other, the core stops reading first, and
+       neither side restarts until both are out of reset.
+     - bench runs ``reset_core`` and ``reset_lanes``
+   * - 4
+     - ``core_rst_n`` falls just after an edge while ``incr_axis_tvalid`` is
+       high, so the processor counts a beat that the reset loses, and a dump
+       record is cut without ``tlast``.
+     - medium
+     - A record cut by reset is dropped and counted. A cut dump record is
+       recognized from the record length up to the next ``tlast``. The pin
+       gating of the first fix was replaced by row 15.
+     - bench run ``reset_core``; four-state simulation of the ports
+   * - 5
+     - A ring write lands in the cycle the core copies the configuration, and
+       the shadow takes a mix of old and new bits. After a core reset alone
+       the shadows hold reset values.
+     - medium
+     - The ring-side holding register is frozen from request to
+       acknowledge, and a write during the wait raises a new request. A core
+       reset asks for a full copy before the aligner starts.
+     - bench runs ``ring_copy`` and ``reset_core``
+   * - 6
+     - With one register stage only where a broadcast run is long, engines
+       and bands go out of step by a cycle, and one sample in 16 meets the
+       wrong group's correction.
+     - high
+     - Every branch of every broadcast bus has one register at the source
+       and one at each tile entry.
+     - ``reset_sweep`` correction check; gate-level simulation
+   * - 7
+     - An increment record for channel 37 carries no channel number, so it
+       cannot be steered to memory 1, entry 31.
+     - medium
+     - Word 1 carries its channel number.
+     - bench run ``channels``: first and last channel of every memory
+   * - 8
+     - The non-engine estimates add up to 14,200 cells, not 14,500.
+     - low
+     - Corrected; the top's cell ceiling is twice 14,200.
+     - first synthesis in the run table
+   * - 9
+     - A bank row and two rows of tiles fill 165.6 of 172 um of core height,
+       and the top counts engine outlines as blocks, so the core is at 59%.
+     - high
+     - The core is sized for 53% as the top sees it, engine outlines
+       included.
+     - first floorplan run; floorplan check in CI
+   * - 10
+     - ``ENGINES`` was to be chosen on synthesized cells, but the target
+       counts placed cells, and hold buffers on about 2,300 SRAM inputs come
+       later.
+     - medium
+     - The placed count is defined (logic cells after global placement,
+       without tap, fill, clock-tree or hold cells), and ``ENGINES`` is
+       confirmed at the first placement.
+     - first placement's cell report in the run table
+   * - 11
+     - One lane's marker is missing at the end of epoch 100. Epochs 100 and
+       101 are lost, so every channel's NCOs and stamps fall 2,048 samples
+       behind real time.
+     - high
+     - A blank block runs when no commit comes within 128 cycles of a
+       block's due time, on the epoch cadence. It advances NCOs, code and stamps by 1,024 samples with
+       zero samples, and dumps that contain it carry the blank flag.
+     - bench runs ``slip``, ``reset_lanes`` and ``lane_reset_marker``: stamps
+       against real time after realignment
+   * - 12
+     - A marker error discards epoch 5. If the writer reuses set 1 but the
+       tracker follows j mod 2, every later group gets another epoch's
+       correction.
+     - high
+     - One write-set bit, toggled only by a commit, drives the bank writer,
+       the tracker and both read sets.
+     - bench runs ``slip`` and ``reset_sweep``: corrections after a discarded
+       epoch
+   * - 13
+     - Word 0 cannot hold both the running NCO phase and the dump's corrected
+       phase. Saving the corrected phase subtracts the correction again in
+       every block.
+     - medium
+     - Word 0 keeps the uncorrected phase. The dump body replaces it with
+       the phase after group 63's correction.
+     - ``workload``: dump phases against the model over many blocks
+   * - 14
+     - At power-up the channel-state memories hold random data, so random
+       channels are enabled and channel 0 starts from a random word 0.
+     - medium
+     - After core reset every used entry is cleared before increments or
+       blocks are accepted. A channel starts from a defined word 0 when it is
+       enabled and not yet active.
+     - gate-level simulation from random memory contents; ``channels``
+   * - 15
+     - Gating ``incr_axis_tready`` and ``dump_axis_tvalid`` with an
+       asynchronous reset at the pin can change them just before the
+       processor's capture edge.
+     - medium
+     - Reset assertion is synchronized as well as release. Handshake outputs
+       come from flops cleared on the edge that puts their logic into reset.
+     - ``reset_core``; the output timing check covers every handshake output

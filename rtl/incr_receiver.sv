@@ -1,0 +1,116 @@
+// Increment record receiver.
+// Four beats with tlast on the last one form a word 1, which is held until
+// the state port of its channel's memory writes it. Any other length, or a
+// channel of 88 or more, is dropped and counted once. While a record waits,
+// and until the memories are cleared and the configuration has arrived,
+// tready is low.
+module incr_receiver (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         enable,
+
+  input  logic [63:0]  incr_axis_tdata,
+  input  logic         incr_axis_tvalid,
+  input  logic         incr_axis_tlast,
+  output logic         incr_axis_tready,
+
+  output logic         request,
+  output logic [1:0]   target_memory,
+  output logic [5:0]   target_entry,
+  output logic [255:0] word,
+  input  logic         grant,
+
+  output logic         drop
+);
+
+  localparam int CHANNELS        = 88;
+  localparam int MEMORY_CHANNELS = 22;
+
+  logic       accept;
+  logic [1:0] beat;
+  logic       discarding;
+  logic [6:0] channel;
+  logic       channel_ok;
+  logic       last_beat;
+  logic       complete;
+  logic       reject;
+
+  assign accept    = incr_axis_tvalid && incr_axis_tready;
+  assign last_beat = beat == 2'd3;
+  assign complete  = accept && !discarding && last_beat && incr_axis_tlast && channel_ok;
+  assign reject    = accept && !discarding
+                     && (incr_axis_tlast ? (!last_beat || !channel_ok) : last_beat);
+
+  // Beats shift in from the top, so beat k ends in word[64k+63:64k]
+  always_ff @(posedge clk) begin
+    if (accept)
+      word <= {incr_axis_tdata, word[255:64]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && beat == 2'd0)
+      channel <= incr_axis_tdata[6:0];
+  end
+
+  // Record framing. A record longer than four beats is counted when its
+  // fourth beat comes without tlast, then discarded up to its tlast.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat       <= '0;
+      discarding <= 1'b0;
+      drop       <= 1'b0;
+    end else begin
+      drop <= reject;
+      if (accept) begin
+        if (discarding) begin
+          discarding <= !incr_axis_tlast;
+        end else if (incr_axis_tlast) begin
+          beat <= '0;
+        end else if (last_beat) begin
+          beat       <= '0;
+          discarding <= 1'b1;
+        end else begin
+          beat <= beat + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Channel to memory and entry of word 1
+  logic [1:0] memory;
+  logic [4:0] offset;
+
+  always_comb begin
+    if (channel >= 7'(3 * MEMORY_CHANNELS)) begin
+      memory = 2'd3;
+      offset = 5'(channel - 7'(3 * MEMORY_CHANNELS));
+    end else if (channel >= 7'(2 * MEMORY_CHANNELS)) begin
+      memory = 2'd2;
+      offset = 5'(channel - 7'(2 * MEMORY_CHANNELS));
+    end else if (channel >= 7'(MEMORY_CHANNELS)) begin
+      memory = 2'd1;
+      offset = 5'(channel - 7'(MEMORY_CHANNELS));
+    end else begin
+      memory = 2'd0;
+      offset = channel[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    channel_ok    <= channel < 7'(CHANNELS);
+    target_memory <= memory;
+    target_entry  <= {offset, 1'b1};
+  end
+
+  // Hold and handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request          <= 1'b0;
+      incr_axis_tready <= 1'b0;
+    end else begin
+      request          <= complete || (request && !grant);
+      incr_axis_tready <= enable && !complete && !(request && !grant);
+    end
+  end
+
+endmodule

@@ -1,0 +1,171 @@
+// Dump stream output.
+// Whole records are read from the two queues, alternating when both hold
+// one. A read is issued only when the three-entry output buffer will have
+// room for it, counting the read still in flight, so the stream runs at one
+// beat a cycle while tready is high. The buffer takes the queue outputs
+// directly and shifts toward entry 0, which drives the port, so tdata, tlast
+// and tvalid come from flops.
+module stream_out (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [1:0]  record_done,
+  output logic [1:0]  queue_ren,
+  output logic [6:0]  queue_raddr_0,
+  output logic [6:0]  queue_raddr_1,
+  input  logic [63:0] queue_rdata_0,
+  input  logic [63:0] queue_rdata_1,
+
+  output logic [63:0] dump_axis_tdata,
+  output logic        dump_axis_tvalid,
+  output logic        dump_axis_tlast,
+  input  logic        dump_axis_tready
+);
+
+  localparam int ENTRIES      = 3;
+  localparam int RECORD_BEATS = 5;
+
+  // Whole records waiting in each queue
+  logic [4:0] records [2];
+  logic [1:0] record_start;
+
+  for (genvar queue = 0; queue < 2; queue++) begin : g_records
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        records[queue] <= '0;
+      else
+        records[queue] <= records[queue] + {4'd0, record_done[queue]} - {4'd0, record_start[queue]};
+    end
+  end
+
+  // Queue choice at the first beat of a record
+  logic       in_record;
+  logic       current;
+  logic       last_sent;
+  logic [2:0] beat;
+  logic       ready_0;
+  logic       ready_1;
+  logic       choice;
+  logic       source;
+  logic       available;
+
+  assign ready_0   = records[0] != 5'd0;
+  assign ready_1   = records[1] != 5'd0;
+  assign choice    = (ready_0 && ready_1) ? !last_sent : ready_1;
+  assign source    = in_record ? current : choice;
+  assign available = in_record || ready_0 || ready_1;
+
+  // Output buffer room
+  logic [1:0] occupied;
+  logic       issue;
+  logic       read_stage;
+  logic       source_stage;
+  logic       last_stage;
+
+  assign issue     = available && {1'b0, occupied} + {2'b0, read_stage} < 3'(ENTRIES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_record <= 1'b0;
+      current   <= 1'b0;
+      last_sent <= 1'b1;
+      beat      <= '0;
+    end else if (issue) begin
+      if (!in_record) begin
+        current   <= choice;
+        last_sent <= choice;
+      end
+      in_record <= beat != 3'(RECORD_BEATS - 1);
+      beat      <= (beat == 3'(RECORD_BEATS - 1)) ? 3'd0 : beat + 3'd1;
+    end
+  end
+
+  assign record_start[0] = issue && !in_record && !choice;
+  assign record_start[1] = issue && !in_record && choice;
+
+  // Queue reads. The read enables are the only path from this logic into
+  // the macros; the addresses come straight from the pointers.
+  logic [6:0] read_pointer [2];
+
+  assign queue_ren[0]  = issue && !source;
+  assign queue_ren[1]  = issue && source;
+  assign queue_raddr_0 = read_pointer[0];
+  assign queue_raddr_1 = read_pointer[1];
+
+  for (genvar queue = 0; queue < 2; queue++) begin : g_pointer
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        read_pointer[queue] <= '0;
+      else if (queue_ren[queue])
+        read_pointer[queue] <= read_pointer[queue] + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_stage <= 1'b0;
+    else
+      read_stage <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    source_stage <= source;
+    last_stage   <= beat == 3'(RECORD_BEATS - 1);
+  end
+
+  // Output buffer. It sits beside the queues and is their capture register,
+  // and each entry takes one of four sources under one-hot selects.
+  logic [64:0] entry [ENTRIES];
+  logic [64:0] from_queue_0;
+  logic [64:0] from_queue_1;
+  logic        push;
+  logic        pop;
+  logic [1:0]  kept;
+
+  assign from_queue_0 = {last_stage, queue_rdata_0};
+  assign from_queue_1 = {last_stage, queue_rdata_1};
+  assign push         = read_stage;
+  assign pop          = dump_axis_tvalid && dump_axis_tready;
+  assign kept         = occupied - {1'b0, pop};
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic        fill;
+    logic        take_0;
+    logic        take_1;
+    logic        shift;
+    logic        hold;
+    logic [64:0] next;
+
+    assign fill   = push && kept == 2'(index);
+    assign take_0 = fill && !source_stage;
+    assign take_1 = fill && source_stage;
+    assign hold   = !fill && !pop;
+
+    if (index < ENTRIES - 1) begin : g_next
+      assign shift = !fill && pop;
+      assign next  = entry[index+1];
+    end else begin : g_top
+      assign shift = 1'b0;
+      assign next  = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      entry[index] <= ({65{hold}} & entry[index]) | ({65{shift}} & next)
+                    | ({65{take_0}} & from_queue_0) | ({65{take_1}} & from_queue_1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied         <= '0;
+      dump_axis_tvalid <= 1'b0;
+    end else begin
+      occupied         <= kept + {1'b0, push};
+      dump_axis_tvalid <= (kept + {1'b0, push}) != 2'd0;
+    end
+  end
+
+  assign dump_axis_tdata = entry[0][63:0];
+  assign dump_axis_tlast = entry[0][64];
+
+endmodule
