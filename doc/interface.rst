@@ -127,7 +127,10 @@ and the epoch being written is discarded, when:
 * a lane goes down (lane reset, core reset, or the ``RUN`` bit cleared).
 
 After a loss the hunt starts again from the current buffer contents. Every
-loss increments ``ALIGN_LOSS``.
+loss increments ``ALIGN_LOSS``, and so does a window that runs out during the
+hunt, or a lane that goes down while a marker is held. While any lane is down,
+or before the first configuration copy, the aligner discards the samples of
+the lanes that are up, so a long lane reset counts once.
 
 Sample banks and the commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,6 +214,8 @@ entry ``g`` of correction history set ``s``, where ``s`` is the write set of
 the epoch the group belongs to. The write happens at most 90 core cycles after
 the pop of the group's last sample; the worst case seen is reported in
 ``CORR_LAT_MAX``. A group cut short by a loss of alignment is not written.
+A group whose 16 samples were all popped is written even if alignment is lost
+while its result is computed.
 
 Correlator engines
 ------------------
@@ -377,7 +382,8 @@ At the end of the slot ``dump_count + 1`` is compared with
 saved with the six sums, ``dump_count`` and ``blank`` cleared and ``seq``
 incremented (mod 128). Otherwise word 0 is saved with ``dump_count``
 incremented. ``blank`` is set in the saved word 0 whenever the block was
-blank.
+blank. A dump record's blank flag covers its whole period, this block
+included, and the saved word 0 then has ``blank`` cleared.
 
 Records
 -------
@@ -419,8 +425,10 @@ A dump record is five beats on ``dump_axis``, ``tlast`` on the fifth:
        ``[63]`` 0
    * - 1 to 4
      - word 0 as it stood at the end of the slot, before the dump
-       bookkeeping, except that ``carr_phase`` is replaced by the corrected
-       phase ``carr_phase - c_63`` (``c_63`` from group 63 of this block)
+       bookkeeping (so ``seq`` and ``dump_count`` are the values before the
+       dump, and ``blank`` includes this block), except that ``carr_phase``
+       is replaced by the corrected phase ``carr_phase - c_63`` (``c_63``
+       from group 63 of this block)
 
 The stamp is the number of the last sample of the block in the time base,
 ``1024*k + 1023`` for block ``k``. Word 0 in memory always holds the
@@ -595,9 +603,11 @@ Registers
      - worst spread, in core cycles, of one epoch's marker pops across the
        three lanes
 
-The status registers 0x10 to 0x17 are core values, copied to the ring side by
-a handshake that repeats continuously, so a read shows a value at most about
-1 us old. They are cleared by core reset.
+The status registers 0x10 to 0x17 (apart from ``STATUS[4]``) are core values,
+copied to the ring side by a handshake that repeats continuously, so a read
+shows a value at most about 1 us old. They are cleared by core reset, and
+read 0 after a ring reset until the next copy arrives. A read takes both
+bytes of a register at once, so a value never tears between its halves.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -610,7 +620,9 @@ holding register is frozen from the request until the acknowledge, so a ring
 write during the wait never tears a copy. That write raises a new request once
 the first completes. The core takes a copy at once while not aligned, and at
 the next commit while aligned, so the tone settings never change inside an
-epoch. ``STATUS[4]`` is set while a copy is pending.
+epoch. Clearing ``RUN`` while aligned therefore takes effect at the next
+commit. ``STATUS[4]`` is set while a copy is wanted or in flight, and while
+the core's shadows are invalid.
 
 After core reset the shadows are invalid, and the aligner does not start until
 the first copy has arrived.

@@ -1,0 +1,35 @@
+# Correlator engine, functional mode (ps, fF)
+
+# Clock
+create_clock -name core_clk -period 833 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Test controls
+# Hold the scan enable low, so every scan flop is timed from its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port budgets
+# Every port is registered inside the engine. The engine's share of the cycle
+# is 458 ps, and the top level keeps 375 ps for its wires and tile registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+set inputs [get_ports {core_rst_n samp_valid samp_data[*] slot_start slot_end group_start blank
+                       corr_load corr_data[*] ld_valid ld_beat[*] ld_data[*] xfer_sel[*] scan_in test_mode}]
+set_input_delay {*}$core -max 375 $inputs
+set_input_delay {*}$core -min 0 $inputs
+
+set outputs [get_ports {xfer_data[*] dump_due scan_out}]
+set_output_delay {*}$core -max 375 $outputs
+set_output_delay {*}$core -min 0 $outputs

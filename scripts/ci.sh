@@ -1,0 +1,136 @@
+#!/usr/bin/env bash
+# Landing checks, run by 'make ci'
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+NUM_CORES=${NUM_CORES:-10}
+out=build/ci
+engine_results=build/corr_engine/results/asap7/corr_engine/base
+top_results=build/aldeburgh_corr/results/asap7/aldeburgh_corr/base
+
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Each check writes its own log, and one that can't run fails like one that finds a fault
+check() {
+  local name=$1
+  shift
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($out/$name.log)"
+    tail -n 15 "$out/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+# A log must exist and hold none of the patterns
+clean_log() {
+  local log=$1
+  local patterns=$2
+  [[ -s $log ]] || { echo "$log is missing or empty"; return 1; }
+  ! grep -E "$patterns" "$log"
+}
+
+# Sign-off on the sources
+# Mutants join once both benches pass: swap the two lines below.
+signoff_checks=lock,design,bench
+# signoff_checks=lock,design,bench,mutants
+
+signoff run signoff/corr_engine.toml --only "$signoff_checks" >"$out/sources_corr_engine.run" 2>&1 &
+engine_sources=$!
+signoff run signoff/aldeburgh_corr.toml --only "$signoff_checks" >"$out/sources_aldeburgh_corr.run" 2>&1 &
+top_sources=$!
+
+sources() {
+  wait "$1"
+  local status=$?
+  cat "$out/sources_$2.run"
+  return $status
+}
+
+# Engine through placement
+check engine_place make place-engine NUM_CORES="$NUM_CORES" FLOW_HOME="$FLOW_HOME"
+
+# Constraints and legality of the placed engine, read afresh from the committed SDC
+cat >"$out/placed.tcl" <<'EOF'
+read_db $::env(ODB)
+foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_*.lib*] {
+  read_liberty $lib
+}
+read_sdc $::env(SDC)
+check_setup -verbose
+if {[catch {check_placement -verbose} message]} {
+  puts "illegal placement: $message"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "unconnected supply $net: $message"
+  }
+}
+EOF
+
+placed_checks() {
+  local mode=$1
+  local log=$out/placed_$mode.txt
+  ODB=$engine_results/3_place.odb SDC=constraints/corr_engine_$mode.sdc FLOW_HOME=$FLOW_HOME \
+    openroad -no_init -no_splash -threads 2 -exit "$out/placed.tcl" >"$log" 2>&1 || { echo "openroad stopped"; return 1; }
+  clean_log "$log" "' not found|no valid objects|unconstrained endpoints|missing set_(input|output)_delay|no clock|illegal placement|unconnected supply|\\[ERROR"
+}
+
+check engine_constraints_func placed_checks func
+check engine_constraints_shift placed_checks shift
+
+# Every stage that read the SDC
+flow_logs() {
+  local logs=(build/corr_engine/logs/asap7/corr_engine/base/[23]_*.log)
+  [[ -s ${logs[0]} ]] || { echo "no floorplan or placement logs"; return 1; }
+  ! grep -E "' not found|no valid objects" "${logs[@]}"
+}
+
+check engine_flow_logs flow_logs
+
+# Top synthesis, which needs the engine's abstract
+check top_synth make synth-top NUM_CORES="$NUM_CORES" FLOW_HOME="$FLOW_HOME"
+
+# The top's SDC, read once on the synthesized netlist
+top_sdc() {
+  local log=build/aldeburgh_corr/logs/asap7/aldeburgh_corr/base/1_synth.log
+  grep -q "read_sdc" "$log" || { echo "$log shows no read_sdc"; return 1; }
+  ! grep -E "' not found|no valid objects" "$log"
+}
+
+check top_constraints top_sdc
+
+# Early sign-off of constraints on both levels
+check engine_early signoff run signoff/corr_engine.toml --early "$engine_results/3_place.odb"
+check top_early signoff run signoff/aldeburgh_corr.toml --early "$top_results/1_2_yosys.v"
+
+# Floorplan and scan targets
+check engine_floorplan python3 scripts/check_floorplan.py corr_engine --odb "$engine_results/3_place.odb"
+if [[ -f $top_results/3_place.odb ]]; then
+  check top_floorplan python3 scripts/check_floorplan.py aldeburgh_corr --odb "$top_results/3_place.odb"
+else
+  check top_floorplan python3 scripts/check_floorplan.py aldeburgh_corr
+fi
+
+# The script must fail on settings that break the targets
+bad_input() {
+  ! python3 scripts/check_floorplan.py aldeburgh_corr --config tests/cases/floorplan_bad.mk >"$out/floorplan_bad.txt" || return 1
+  cat "$out/floorplan_bad.txt"
+  grep -q "FAIL settings/utilization" "$out/floorplan_bad.txt" && grep -q "FAIL settings/routing_layer" "$out/floorplan_bad.txt"
+}
+
+check floorplan_bad_input bad_input
+
+# Sign-off on the sources, started at the top
+check sources_corr_engine sources "$engine_sources" corr_engine
+check sources_aldeburgh_corr sources "$top_sources" aldeburgh_corr
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
