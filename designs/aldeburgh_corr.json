@@ -71,16 +71,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=reset_sweep",
-      "+test=core_reset",
-      "+test=lane_reset",
-      "+test=lane_marker",
-      "+test=slip",
-      "+test=dump_full",
-      "+test=records",
-      "+test=load_race",
-      "+test=ring_reset"
+      "+test=workload +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=lane_reset +seed=4",
+      "+test=lane_marker +seed=5",
+      "+test=slip +seed=6",
+      "+test=dump_full +seed=7",
+      "+test=records +seed=8",
+      "+test=load_race +seed=9",
+      "+test=ring_reset +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

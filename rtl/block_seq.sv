@@ -155,18 +155,23 @@ module block_seq (
   end
 
   // Block number and time base
+  // The start decode is deep, so the count steps one cycle after it, well
+  // before the first stamp of the block is read.
+  logic block_advance;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       time_base_started <= 1'b0;
       block_number      <= '0;
       block_start       <= 1'b0;
+      block_advance     <= 1'b0;
     end else begin
-      block_start <= start;
-      if (start) begin
+      block_start   <= start;
+      block_advance <= start && time_base_started;
+      if (start)
         time_base_started <= 1'b1;
-        if (time_base_started)
-          block_number <= block_number + 38'd1;
-      end
+      if (block_advance)
+        block_number <= block_number + 38'd1;
     end
   end
 

@@ -400,11 +400,22 @@ module tone_tracker (
     end
   end
 
+  // A configuration copy lands on the commit pop, while group 63 of the
+  // ending epoch is still being scaled, so each group keeps the scales that
+  // were in force at its last sample.
+  logic [47:0] group_scale;
+
+  always_ff @(posedge core_clk) begin
+    if (group_end_pop) begin
+      group_scale <= cfg_tone_scale;
+    end
+  end
+
   always_comb begin
     case (scale_band)
-      2'd0:    band_scale = cfg_tone_scale[15:0];
-      2'd1:    band_scale = cfg_tone_scale[31:16];
-      default: band_scale = cfg_tone_scale[47:32];
+      2'd0:    band_scale = group_scale[15:0];
+      2'd1:    band_scale = group_scale[31:16];
+      default: band_scale = group_scale[47:32];
     endcase
   end
 
