@@ -40,9 +40,17 @@ module bank_writer (
     logic [63:0] out_data;
 
     // Samples 0 to 2 of a word
+    // Each slot is written by its own compare rather than an indexed part
+    // select, which synthesis read wrongly here.
     always_ff @(posedge core_clk) begin
-      if (pop && (lane != 2'd3)) begin
-        packed_samples[16*lane +: 16] <= pop_data[16*band +: 16];
+      if (pop && (lane == 2'd0)) begin
+        packed_samples[15:0] <= pop_data[16*band +: 16];
+      end
+      if (pop && (lane == 2'd1)) begin
+        packed_samples[31:16] <= pop_data[16*band +: 16];
+      end
+      if (pop && (lane == 2'd2)) begin
+        packed_samples[47:32] <= pop_data[16*band +: 16];
       end
     end
 

@@ -93,3 +93,11 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Mutants
+# The kit's clock-gate cell holds its enable in a latch. Read as plain RTL
+# the latch opens in the same step as the clock edge, so the gated registers
+# would take the new data. It is simulated as the bench simulates it.
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the clock-gate cell's latch must keep the kit cell's timing"

@@ -1,0 +1,42 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = aldeburgh_corr
+export DESIGN_NICKNAME = aldeburgh_corr
+
+include $(FLOW_DIR)/common.mk
+
+# Hardened engine and memories
+ENGINE_VIEWS ?= $(ROOT)/build/corr_engine/views
+MEMORIES = fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256
+MEMORY_LIBS = $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export MACRO_LIBS_SLOW = $(MEMORY_LIBS) $(ENGINE_VIEWS)/corr_engine_slow.lib
+export MACRO_LIBS_FAST = $(MEMORY_LIBS) $(ENGINE_VIEWS)/corr_engine_fast.lib
+export ADDITIONAL_LEFS = $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lef/$(name).lef) \
+                         $(ENGINE_VIEWS)/corr_engine.lef
+export SYNTH_BLACKBOXES = corr_engine
+
+# Synthesis takes the engine's ports from its RTL as a black box. Its Liberty
+# view, read as a cell, breaks Yosys's hierarchy pass on the bus pins.
+export ADDITIONAL_LIBS = $(MEMORY_LIBS)
+export SYNTH_CANONICALIZE_TCL = $(STEPS)/blackbox_params.tcl
+
+# Floorplan
+# The core is 1.25:1, wider east to west. Its area follows from the
+# synthesized cells, the memories and the engine outlines at 53%.
+export CORE_UTILIZATION ?= 53
+export CORE_ASPECT_RATIO = 0.8
+export CORE_MARGIN = 2.16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FOOTPRINT_TCL = $(STEPS)/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(STEPS)/top_macros.tcl
+export PRE_TAPCELL_TCL = $(STEPS)/keepout.tcl
+export PDN_TCL = $(STEPS)/top_pdn.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export KEEPOUT_SIZE = 20
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export SCAN_CHAINS = core_clk core_clk core_clk core_clk lane0_rclk lane1_rclk lane2_rclk ring_clk

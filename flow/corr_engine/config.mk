@@ -1,0 +1,21 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = corr_engine
+export DESIGN_NICKNAME = corr_engine
+
+include $(FLOW_DIR)/common.mk
+
+# Floorplan
+# Outline near 70% utilization, wider than tall so that two stacked engines
+# and a second tile row fit under the bank row at the top. Signals stay on M5
+# and below so that the top routes across every engine on M6 and M7.
+export CORE_UTILIZATION ?= 70
+export CORE_ASPECT_RATIO = 0.8
+export CORE_MARGIN = 0.54
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export FOOTPRINT_TCL = $(STEPS)/engine_pins.tcl
+export PDN_TCL = $(STEPS)/engine_pdn.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.10
