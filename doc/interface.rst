@@ -32,9 +32,9 @@ frequency-locked to ``core_clk`` divided by 12, with unknown phase.
 Each domain has an active-low reset port: ``core_rst_n``, ``lane0_rst_n`` to
 ``lane2_rst_n`` and ``ring_rst_n``. A reset port may change at any time. Both
 its assertion and its release are synchronized into the domain by two flops,
-so the logic behind it enters reset on the second rising edge of its clock
-after the port falls and leaves it on the second rising edge after the port
-rises. The clock must run while reset is asserted, for at least three cycles.
+so the flops behind it are cleared on the third rising edge of its clock after
+the port falls, and the third rising edge after the port rises is the first
+at which the logic runs again. The clock must run while reset is asserted, for at least three cycles.
 Every handshake output (``incr_axis_tready``, ``dump_axis_tvalid``,
 ``ring_out_valid``) is driven by a flop that is cleared on the same edge that
 puts its logic into reset. So a transfer seen on a port is always one that the

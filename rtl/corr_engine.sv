@@ -178,8 +178,10 @@ module corr_engine (
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      valid_wait  <= '{default: 1'b0};
-      group_wait  <= '{default: 1'b0};
+      for (int stage = 0; stage < WAIT; stage++) begin
+        valid_wait[stage] <= 1'b0;
+        group_wait[stage] <= 1'b0;
+      end
       valid_nco   <= 1'b0;
       valid_table <= 1'b0;
     end else begin

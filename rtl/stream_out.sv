@@ -149,9 +149,14 @@ module stream_out (
       assign next  = '0;
     end
 
+    // The last flag is cleared by reset, so tlast is known from the first
+    // cycle even though the data bits are not.
     always_ff @(posedge clk) begin
       entry[index] <= ({65{hold}} & entry[index]) | ({65{shift}} & next)
                     | ({65{take_0}} & from_queue_0) | ({65{take_1}} & from_queue_1);
+      if (!rst_n) begin
+        entry[index][64] <= 1'b0;
+      end
     end
   end
 

@@ -1,0 +1,43 @@
+Cell count and the number of engines
+====================================
+
+The requirement asks for about 53,000 cells as placed, with 8 engines planned
+and 6 to 9 accepted after trial synthesis. The first synthesis and placement
+of both levels gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Source
+   * - ``corr_engine`` (one)
+     - 6,978
+     - engine-3, placed
+   * - ``aldeburgh_corr`` own cells
+     - 30,359
+     - top-3, placed
+   * - Total with 8 engines
+     - 86,183
+     -
+   * - Plan
+     - 52,600
+     - unit estimates
+
+A rough split of the top, from a separate mapping of each unit to the ASAP7
+RVT libraries (dfflibmap and abc, not the flow), was: ``chan_mgr`` 5,946,
+``tone_tracker`` 4,271, ``lane_rx`` 1,291 each, ``bank_reader`` 2,070,
+``bank_writer`` 1,659, ``ring_node`` 1,552, ``block_seq`` 512,
+``lane_aligner`` 435.
+
+Two things account for most of the difference from the plan. ASAP7's only
+scan flop, ``SDFHx1``, has no Q output, so nearly every flop brings an
+inverter (3,566 ``INVx1`` at the top after synthesis, about one for every
+two flops). And the registered ports and broadcast stages that the plan asks
+for cost flops in both levels (each engine registers 140 input and 65 output
+bits).
+
+``ENGINES`` stays at 8. With 6 engines the total would come nearest 53,000
+cells, but the block would serve 66 channels, and the specification's
+throughput goal is 88 channels per block. So the size target is missed by
+about 60%, and this is listed as open in the README.

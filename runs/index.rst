@@ -1,0 +1,80 @@
+Runs
+====
+
+Every flow run that decided something, in order. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty, from the
+flow's own report of the stage named. Placement figures use estimated wires
+and ideal clocks. Cells are placed standard cells without taps and endcaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Record
+   * - engine-1
+     - corr_engine
+     - placement
+     - +43.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,543
+     - 74.7%
+     - :doc:`engine-placement`
+   * - engine-2
+     - corr_engine
+     - placement
+     - +56.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,467
+     - 69.5%
+     - :doc:`engine-placement`
+   * - engine-3
+     - corr_engine
+     - placement
+     - +82.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,978
+     - 69.1%
+     - :doc:`engine-placement`
+   * - top-2
+     - aldeburgh_corr
+     - placement
+     - -81.3
+     - -303.8
+     - not run
+     - not run
+     - not run
+     - 29,956
+     - 53.3%
+     - :doc:`top-placement`
+   * - top-3
+     - aldeburgh_corr
+     - placement and repair
+     - -3.6
+     - -5.4
+     - not run
+     - not run
+     - not run
+     - 30,359
+     - 53.4%
+     - :doc:`top-placement`
+
+Utilization of the top counts its own cells, the 20 SRAMs and the eight
+engine outlines over the core, as the plan defines it.
