@@ -1,0 +1,277 @@
+#!/usr/bin/env tclsh
+# Flat setup and hold of the top with every engine copy linked in
+
+set passed 0
+set failed 0
+
+proc item {ok text} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $text"
+  } else {
+    incr ::failed
+    puts "FAIL $text"
+  }
+}
+
+proc finish {} {
+  puts "$::passed passed, $::failed failed"
+  exit [expr {$::failed > 0 || $::passed == 0}]
+}
+
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+array set option [list \
+  engine-netlist "" \
+  top-netlist "" \
+  engine-odb "" \
+  top-odb "" \
+  modes {func shift} \
+  corners {slow fast} \
+  copies 8 \
+  setup-limit 0 \
+  hold-limit 0 \
+  engine-master corr_engine \
+  top-design aldeburgh_corr \
+  sdc-pattern constraints/aldeburgh_corr_MODE.sdc \
+  out build/measure/flat \
+  platform $flow_home/platforms/asap7 \
+  rc flow/scripts/parasitics.tcl]
+set spef {}
+# The tool sessions that this script starts take none of their own, so they
+# get the arguments through the environment.
+set arguments [expr {[info exists ::env(MEASURE_ARGS)] ? $::env(MEASURE_ARGS) : $argv}]
+foreach {key value} $arguments {
+  set key [string trimleft $key -]
+  if {$key in {engine-spef top-spef}} {
+    lassign [split $value =] corner file
+    dict set spef [lindex [split $key -] 0] $corner $file
+  } elseif {[info exists option($key)]} {
+    set option($key) $value
+  } else {
+    item 0 "flat/arguments unknown option --$key"
+    finish
+  }
+}
+
+proc read_libraries {corner} {
+  global option
+  set tag [dict get {slow SS fast FF} $corner]
+  set lib_dir $option(platform)/lib/NLDM
+  foreach vt {LVT RVT SLVT} {
+    foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                       OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                       SEQ_${vt}_${tag}_nldm_220123.lib] {
+      read_liberty $lib_dir/asap7sc7p5t_$file
+    }
+  }
+  foreach memory {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256} {
+    read_liberty $lib_dir/$memory.lib
+  }
+}
+
+# Netlist and estimated parasitics of one level, in OpenROAD, for use until
+# sign-off has written its own
+if {[info commands ::ord::get_db] ne ""} {
+  read_libraries slow
+  read_db $::env(MEASURE_ODB)
+  set ::env(PLATFORM_DIR) $option(platform)
+  source $option(rc)
+
+  # Taps, fill and decaps have no Liberty view and no signal pins
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signal 0
+      foreach term [$master getMTerms] {
+        if {[$term getSigType] ni {POWER GROUND}} {
+          set signal 1
+          break
+        }
+      }
+      if {!$signal} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(MEASURE_NETLIST)
+  estimate_parasitics -placement -spef_file $::env(MEASURE_SPEF)
+  exit 0
+}
+
+# One mode at one corner, in OpenSTA
+if {[info commands ::sta::find_timing_paths] ne ""} {
+  set mode $::env(MEASURE_MODE)
+  set corner $::env(MEASURE_CORNER)
+  read_libraries $corner
+  read_verilog $::env(MEASURE_ENGINE_NETLIST)
+  read_verilog $::env(MEASURE_TOP_NETLIST)
+  link_design $option(top-design)
+
+  set copies [get_cells -quiet -filter "ref_name == $option(engine-master)" *]
+  read_spef $::env(MEASURE_TOP_SPEF)
+  foreach copy $copies {
+    read_spef -path [get_full_name $copy] $::env(MEASURE_ENGINE_SPEF)
+  }
+
+  # Drivers without parasitics, apart from those with no load
+  with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+  }
+  set unannotated {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      lappend unannotated $name
+    } elseif {[$pin net] ne "NULL" && [llength [sta::net_load_pins [$pin net]]] > 0} {
+      lappend unannotated $name
+    }
+  }
+
+  # Clocks stay ideal while any register still sits on a clock port's net or
+  # on the net into an engine's clock pin, because an untreed clock gives
+  # nanoseconds of slew.
+  set register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set register_pins [get_full_name $pin] 1
+  }
+  set roots {}
+  foreach port {core_clk lane0_rclk lane1_rclk lane2_rclk ring_clk} {
+    lappend roots [[sta::top_instance] find_pin $port]
+  }
+  foreach copy $copies {
+    lappend roots [get_pins [get_full_name $copy]/core_clk]
+  }
+  set on_roots {}
+  foreach root $roots {
+    set pins [$root connected_pin_iterator]
+    while {[$pins has_next]} {
+      set name [get_full_name [$pins next]]
+      if {[dict exists $register_pins $name]} {
+        dict set on_roots $name 1
+      }
+    }
+    $pins finish
+  }
+  set direct [dict size $on_roots]
+  set ::clock_tree_built [expr {$direct == 0}]
+  read_sdc [string map [list MODE $mode] $option(sdc-pattern)]
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+
+  set result [dict create copies [llength $copies] direct $direct unannotated $unannotated]
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      error "no $check path found"
+    }
+    set worst [lindex $ends 0]
+    foreach end $ends {
+      if {[$end slack] < [$worst slack]} {
+        set worst $end
+      }
+    }
+    set from [get_full_name [get_property $worst startpoint]]
+    set to [get_full_name [get_property $worst endpoint]]
+    dict set result $check [list [expr {[$worst slack] * 1e12}] $from $to]
+    report_checks -path_delay $side -digits 1 -fields {slew cap fanout} > $::env(MEASURE_REPORT)_$check.txt
+  }
+  set channel [open $::env(MEASURE_OUT) w]
+  puts $channel $result
+  close $channel
+  exit 0
+}
+
+# From the shell: netlists first if needed, then a session per mode and corner
+proc run_tool {tool log} {
+  if {[catch {exec $tool -no_init -no_splash -threads 1 -exit [info script] >& $log}]} {
+    error "$tool stopped, see $log"
+  }
+}
+
+if {[catch {
+  set ::env(MEASURE_ARGS) $arguments
+  file mkdir $option(out)
+  set netlists {}
+  set parasitics {}
+  foreach level {engine top} {
+    if {$option($level-odb) ne ""} {
+      if {![file isfile $option($level-odb)]} {
+        error "$option($level-odb) does not exist"
+      }
+      set ::env(MEASURE_ODB) $option($level-odb)
+      set ::env(MEASURE_NETLIST) [file join $option(out) $level.v]
+      set ::env(MEASURE_SPEF) [file join $option(out) ${level}_estimated.spef]
+      file delete $::env(MEASURE_NETLIST) $::env(MEASURE_SPEF)
+      run_tool openroad [file join $option(out) ${level}_export.log]
+      dict set netlists $level $::env(MEASURE_NETLIST)
+      foreach corner $option(corners) {
+        dict set parasitics $level $corner $::env(MEASURE_SPEF)
+      }
+      puts "$level: netlist and placement estimate from $option($level-odb)"
+    } else {
+      dict set netlists $level $option($level-netlist)
+      foreach corner $option(corners) {
+        if {![dict exists $spef $level $corner]} {
+          error "no $level parasitics for corner $corner"
+        }
+        dict set parasitics $level $corner [dict get $spef $level $corner]
+      }
+    }
+  }
+  foreach file [concat [dict values $netlists] [dict values [dict get $parasitics engine]] \
+                       [dict values [dict get $parasitics top]]] {
+    if {![file isfile $file]} {
+      error "$file does not exist"
+    }
+  }
+
+  set ::env(MEASURE_ENGINE_NETLIST) [dict get $netlists engine]
+  set ::env(MEASURE_TOP_NETLIST) [dict get $netlists top]
+  foreach mode $option(modes) {
+    set sdc [string map [list MODE $mode] $option(sdc-pattern)]
+    if {![file isfile $sdc]} {
+      error "$sdc does not exist"
+    }
+    foreach corner $option(corners) {
+      set ::env(MEASURE_MODE) $mode
+      set ::env(MEASURE_CORNER) $corner
+      set ::env(MEASURE_ENGINE_SPEF) [dict get $parasitics engine $corner]
+      set ::env(MEASURE_TOP_SPEF) [dict get $parasitics top $corner]
+      set ::env(MEASURE_OUT) [file join $option(out) ${mode}_$corner.txt]
+      set ::env(MEASURE_REPORT) [file join $option(out) ${mode}_$corner]
+      file delete $::env(MEASURE_OUT)
+      if {[catch {run_tool sta [file join $option(out) ${mode}_$corner.log]} message]} {
+        item 0 "flat/$mode/$corner $message"
+        continue
+      }
+      set channel [open $::env(MEASURE_OUT)]
+      set result [read $channel]
+      close $channel
+
+      if {[dict get $result direct] > 0} {
+        puts "$mode $corner: clocks ideal, [dict get $result direct] registers still on a clock root's net"
+      }
+      item [expr {[dict get $result copies] == $option(copies)}] \
+        "flat/$mode/$corner/engines [dict get $result copies] copies linked, expected $option(copies)"
+      set unannotated [dict get $result unannotated]
+      item [expr {[llength $unannotated] == 0}] \
+        [string trim "flat/$mode/$corner/parasitics [llength $unannotated] loaded drivers without parasitics\
+ [lrange $unannotated 0 2]"]
+      foreach check {setup hold} {
+        lassign [dict get $result $check] slack from to
+        item [expr {$slack >= $option($check-limit)}] \
+          [format "flat/%s/%s/%s WNS %.1f ps limit %g ps (%s to %s)" $mode $corner $check $slack \
+             $option($check-limit) $from $to]
+      }
+    }
+  }
+} message]} {
+  item 0 "flat/run $message"
+}
+
+finish
