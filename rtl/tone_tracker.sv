@@ -3,7 +3,9 @@
 // bands in turn, three cycles per sample, and the per-band tone phases and
 // group sums rotate through their adders. At the end of a group one CORDIC
 // finds the three phases band by band, a shift-add multiplier scales and sums
-// them, and the result goes to the history.
+// them, and the result goes to the history. The tone phases and the error sum
+// are kept as two halves with a pending carry between them, so no adder in
+// the tracker is wider than 18 bits.
 module tone_tracker (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -33,10 +35,16 @@ module tone_tracker (
 
   // Tone phase ring
   logic [31:0] tone_phase [3];
+  logic        tone_carry [3];
   logic [31:0] tone_incr;
+  logic [16:0] phase_low_sum;
+  logic [15:0] phase_high_sum;
+  logic        index_carry;
   logic [3:0]  table_index;
   logic signed [3:0] cos_value;
   logic signed [3:0] sin_value;
+  logic [2:0]  cos_terms;
+  logic [2:0]  sin_terms;
 
   // Mixer pipeline
   logic              table_valid;
@@ -44,15 +52,23 @@ module tone_tracker (
   logic              table_end;
   logic signed [7:0] table_i;
   logic signed [7:0] table_q;
-  logic signed [3:0] table_cos;
-  logic signed [3:0] table_sin;
+  logic              table_cos_negative;
+  logic              table_sin_negative;
+  logic [2:0]        table_cos_terms;
+  logic [2:0]        table_sin_terms;
   logic               product_valid;
   logic               product_first;
   logic               product_end;
-  logic signed [11:0] product_ic;
-  logic signed [11:0] product_qs;
-  logic signed [11:0] product_qc;
-  logic signed [11:0] product_is;
+  logic               product_cos_negative;
+  logic               product_sin_negative;
+  logic signed [10:0] product_ic;
+  logic signed [10:0] product_qs;
+  logic signed [10:0] product_qc;
+  logic signed [10:0] product_is;
+  logic [11:0]        term_ic;
+  logic [11:0]        term_qs;
+  logic [11:0]        term_qc;
+  logic [11:0]        term_is;
   logic               mix_valid;
   logic               mix_first;
   logic               mix_end;
@@ -84,10 +100,17 @@ module tone_tracker (
   logic signed [17:0] cordic_x;
   logic signed [17:0] cordic_y;
   logic [15:0]        cordic_z;
-  logic [3:0]         cordic_shift;
+  logic [13:0]        cordic_select;
   logic signed [17:0] shifted_x;
   logic signed [17:0] shifted_y;
+  logic signed [17:0] x_plus;
+  logic signed [17:0] x_minus;
+  logic signed [17:0] y_plus;
+  logic signed [17:0] y_minus;
+  logic [15:0]        z_plus;
+  logic [15:0]        z_minus;
   logic [15:0]        angle;
+  logic [15:0]        next_angle;
   logic [47:0]        phase_word;
 
   logic [1:0]         scale_band;
@@ -101,6 +124,9 @@ module tone_tracker (
   logic signed [33:0] addend;
   logic               carry_in;
   logic signed [33:0] error_sum;
+  logic               error_carry;
+  logic [17:0]        error_low_sum;
+  logic [16:0]        error_high_sum;
   logic               error_fits;
   logic [15:0]        timing_error;
 
@@ -170,17 +196,29 @@ module tone_tracker (
     end
   end
 
-  assign table_index = tone_phase[0][31:28];
+  // The carry out of the low half is held and added into the high half on
+  // the band's next advance, so the true phase is the stored word plus
+  // tone_carry at bit 16. The table index adds it back in.
+  assign phase_low_sum = {1'b0, tone_phase[0][15:0]} + {1'b0, tone_incr[15:0]};
+  assign phase_high_sum = tone_phase[0][31:16] + tone_incr[31:16] + 16'(tone_carry[0]);
+  assign index_carry = tone_carry[0] && (&tone_phase[0][27:16]);
+  assign table_index = tone_phase[0][31:28] + 4'(index_carry);
 
   always_ff @(posedge core_clk) begin
     if (pop && (pop_index == 10'd0)) begin
       tone_phase[0] <= '0;
       tone_phase[1] <= '0;
       tone_phase[2] <= '0;
+      tone_carry[0] <= 1'b0;
+      tone_carry[1] <= 1'b0;
+      tone_carry[2] <= 1'b0;
     end else if (mix_active) begin
       tone_phase[0] <= tone_phase[1];
       tone_phase[1] <= tone_phase[2];
-      tone_phase[2] <= tone_phase[0] + tone_incr;
+      tone_phase[2] <= {phase_high_sum, phase_low_sum[15:0]};
+      tone_carry[0] <= tone_carry[1];
+      tone_carry[1] <= tone_carry[2];
+      tone_carry[2] <= phase_low_sum[16];
     end
   end
 
@@ -189,6 +227,25 @@ module tone_tracker (
     .cos_value (cos_value),
     .sin_value (sin_value)
   );
+
+  // Table magnitudes as shift terms (4, 2, 1)
+  always_comb begin
+    case (cos_value)
+      4'sd7, -4'sd7: cos_terms = 3'b111;
+      4'sd6, -4'sd6: cos_terms = 3'b110;
+      4'sd4, -4'sd4: cos_terms = 3'b100;
+      default:       cos_terms = 3'b001;
+    endcase
+  end
+
+  always_comb begin
+    case (sin_value)
+      4'sd7, -4'sd7: sin_terms = 3'b111;
+      4'sd6, -4'sd6: sin_terms = 3'b110;
+      4'sd4, -4'sd4: sin_terms = 3'b100;
+      default:       sin_terms = 3'b001;
+    endcase
+  end
 
   // Table stage
   always_ff @(posedge core_clk) begin
@@ -205,12 +262,22 @@ module tone_tracker (
       table_end   <= mix_group_end && (mix_band == 2'd2);
       table_i     <= sample_shift[7:0];
       table_q     <= sample_shift[15:8];
-      table_cos   <= cos_value;
-      table_sin   <= sin_value;
+      table_cos_negative <= cos_value[3];
+      table_sin_negative <= sin_value[3];
+      table_cos_terms    <= cos_terms;
+      table_sin_terms    <= sin_terms;
     end
   end
 
   // Product stage
+  // Products are formed on the table magnitudes, and the signs are applied in
+  // the mix stage as an inversion plus a carry.
+  function automatic logic signed [10:0] scale_sample(input logic signed [7:0] sample, input logic [2:0] terms);
+    logic signed [10:0] wide;
+    wide = 11'(sample);
+    return ((terms[2] ? wide : 11'sd0) <<< 2) + ((terms[1] ? wide : 11'sd0) <<< 1) + (terms[0] ? wide : 11'sd0);
+  endfunction
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       product_valid <= 1'b0;
@@ -223,14 +290,21 @@ module tone_tracker (
     if (table_valid) begin
       product_first <= table_first;
       product_end   <= table_end;
-      product_ic    <= 12'(table_i) * 12'(table_cos);
-      product_qs    <= 12'(table_q) * 12'(table_sin);
-      product_qc    <= 12'(table_q) * 12'(table_cos);
-      product_is    <= 12'(table_i) * 12'(table_sin);
+      product_cos_negative <= table_cos_negative;
+      product_sin_negative <= table_sin_negative;
+      product_ic    <= scale_sample(table_i, table_cos_terms);
+      product_qs    <= scale_sample(table_q, table_sin_terms);
+      product_qc    <= scale_sample(table_q, table_cos_terms);
+      product_is    <= scale_sample(table_i, table_sin_terms);
     end
   end
 
   // Mix stage
+  assign term_ic = 12'(product_ic) ^ {12{product_cos_negative}};
+  assign term_qs = 12'(product_qs) ^ {12{product_sin_negative}};
+  assign term_qc = 12'(product_qc) ^ {12{product_cos_negative}};
+  assign term_is = 12'(product_is) ^ {12{!product_sin_negative}};
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       mix_valid <= 1'b0;
@@ -243,8 +317,8 @@ module tone_tracker (
     if (product_valid) begin
       mix_first <= product_first;
       mix_end   <= product_end;
-      mix_i     <= product_ic + product_qs;
-      mix_q     <= product_qc - product_is;
+      mix_i     <= term_ic + term_qs + 12'(product_cos_negative) + 12'(product_sin_negative);
+      mix_q     <= term_qc + term_is + 12'(product_cos_negative) + 12'(!product_sin_negative);
     end
   end
 
@@ -274,14 +348,15 @@ module tone_tracker (
   // Sequence control
   // Each band takes a 16-cycle slot. The CORDIC loads in the first cycle and
   // iterates 14 times, and the phase then moves to the multiplier, which
-  // works through the next slot. All strobes are registered.
+  // works through the next slot. The finish waits one cycle after the last
+  // addend for the error sum's pending carry. All strobes are registered.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       seq_active <= 1'b0;
       seq_step   <= '0;
       seq_finish <= 1'b0;
     end else begin
-      seq_finish <= seq_active && (seq_step == 7'd64);
+      seq_finish <= seq_active && (seq_step == 7'd65);
       if (sums_ready) begin
         seq_active <= 1'b1;
         seq_step   <= '0;
@@ -329,37 +404,53 @@ module tone_tracker (
   assign negative = hold_i[0][15];
   assign start_x = negative ? -18'(hold_i[0]) : 18'(hold_i[0]);
   assign start_y = negative ? -18'(hold_q[0]) : 18'(hold_q[0]);
-  assign shifted_x = cordic_x >>> cordic_shift;
-  assign shifted_y = cordic_y >>> cordic_shift;
 
+  // Shift by one-hot select
   always_comb begin
-    case (cordic_shift)
-      4'd0:    angle = 16'd8192;
-      4'd1:    angle = 16'd4836;
-      4'd2:    angle = 16'd2555;
-      4'd3:    angle = 16'd1297;
-      4'd4:    angle = 16'd651;
-      4'd5:    angle = 16'd326;
-      4'd6:    angle = 16'd163;
-      4'd7:    angle = 16'd81;
-      4'd8:    angle = 16'd41;
-      4'd9:    angle = 16'd20;
-      4'd10:   angle = 16'd10;
-      4'd11:   angle = 16'd5;
-      4'd12:   angle = 16'd3;
-      default: angle = 16'd1;
+    shifted_x = '0;
+    shifted_y = '0;
+    for (int i = 0; i < 14; i++) begin
+      shifted_x = shifted_x | ((cordic_x >>> i) & $signed({18{cordic_select[i]}}));
+      shifted_y = shifted_y | ((cordic_y >>> i) & $signed({18{cordic_select[i]}}));
+    end
+  end
+
+  // Angle for the next iteration
+  always_comb begin
+    case (cordic_select)
+      14'h0001: next_angle = 16'd4836;
+      14'h0002: next_angle = 16'd2555;
+      14'h0004: next_angle = 16'd1297;
+      14'h0008: next_angle = 16'd651;
+      14'h0010: next_angle = 16'd326;
+      14'h0020: next_angle = 16'd163;
+      14'h0040: next_angle = 16'd81;
+      14'h0080: next_angle = 16'd41;
+      14'h0100: next_angle = 16'd20;
+      14'h0200: next_angle = 16'd10;
+      14'h0400: next_angle = 16'd5;
+      14'h0800: next_angle = 16'd3;
+      default:  next_angle = 16'd1;
     endcase
   end
+
+  // Both directions, picked by the sign of y
+  assign x_plus  = cordic_x + shifted_y;
+  assign x_minus = cordic_x - shifted_y;
+  assign y_plus  = cordic_y + shifted_x;
+  assign y_minus = cordic_y - shifted_x;
+  assign z_plus  = cordic_z + angle;
+  assign z_minus = cordic_z - angle;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cordic_run  <= 1'b0;
       cordic_done <= 1'b0;
     end else begin
-      cordic_done <= cordic_run && (cordic_shift == 4'd13);
+      cordic_done <= cordic_run && cordic_select[13];
       if (cordic_load) begin
         cordic_run <= 1'b1;
-      end else if (cordic_shift == 4'd13) begin
+      end else if (cordic_select[13]) begin
         cordic_run <= 1'b0;
       end
     end
@@ -370,17 +461,19 @@ module tone_tracker (
       cordic_x     <= start_x;
       cordic_y     <= start_y;
       cordic_z     <= negative ? 16'h8000 : 16'h0000;
-      cordic_shift <= '0;
+      cordic_select <= 14'd1;
+      angle        <= 16'd8192;
     end else if (cordic_run) begin
-      cordic_shift <= cordic_shift + 4'd1;
+      cordic_select <= cordic_select << 1;
+      angle        <= next_angle;
       if (!cordic_y[17]) begin
-        cordic_x <= cordic_x + shifted_y;
-        cordic_y <= cordic_y - shifted_x;
-        cordic_z <= cordic_z + angle;
+        cordic_x <= x_plus;
+        cordic_y <= y_minus;
+        cordic_z <= z_plus;
       end else begin
-        cordic_x <= cordic_x - shifted_y;
-        cordic_y <= cordic_y + shifted_x;
-        cordic_z <= cordic_z - angle;
+        cordic_x <= x_minus;
+        cordic_y <= y_plus;
+        cordic_z <= z_minus;
       end
     end
   end
@@ -457,11 +550,20 @@ module tone_tracker (
     end
   end
 
+  // Error sum in two 17-bit halves
+  // The low half's carry out is added into the high half a cycle later. The
+  // addend is zero once the multiplier stops, so the sum is exact one cycle
+  // after the last addend.
+  assign error_low_sum = {1'b0, error_sum[16:0]} + {1'b0, addend[16:0]} + 18'(carry_in);
+  assign error_high_sum = error_sum[33:17] + addend[33:17] + 17'(error_carry);
+
   always_ff @(posedge core_clk) begin
     if (sums_ready) begin
-      error_sum <= '0;
+      error_sum   <= '0;
+      error_carry <= 1'b0;
     end else begin
-      error_sum <= error_sum + addend + 34'(carry_in);
+      error_sum   <= {error_high_sum, error_low_sum[16:0]};
+      error_carry <= error_low_sum[17];
     end
   end
 
