@@ -80,7 +80,9 @@
       "+test=dump_full +seed=7",
       "+test=records +seed=8",
       "+test=load_race +seed=9",
-      "+test=ring_reset +seed=10"
+      "+test=ring_reset +seed=10",
+      "+test=gaps +seed=11",
+      "+test=defer +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -33,6 +33,7 @@
       "+test=basic",
       "+test=order",
       "+test=late_load",
+      "+test=meet",
       "+test=states",
       "+test=hold",
       "+test=codes",

@@ -273,3 +273,98 @@ IR drop
 The block may lose 2% of the supply per rail. The engines take 0.5% and the
 top 1.5%, because their drops add. At 0.7 V that is 3.5 mV inside an engine
 and 10.5 mV at the top.
+
+Floorplan
+---------
+
+The top is a 1.25:1 rectangle, wider east to west, sized for 53% starting
+utilization as the top sees it: its own cells, the 20 SRAMs and the eight
+engine outlines over the core. The first placement (run top-3) gave a core of
+253.37 x 202.50 um at 53.4%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Size (um)
+     - Count
+     - Placement
+   * - ``corr_engine`` outline
+     - 44.01 x 35.42
+     - 8
+     - four tiles of two stacked engines under the bank row
+   * - ``fakeregfile_128x64`` (banks)
+     - 8.36 x 33.60
+     - 12
+     - one row along the north edge, pairs MY and R0 with 6 um between pins
+   * - ``fakeram7_64x256`` (channel state)
+     - 33.25 x 46.80
+     - 4
+     - one per tile, beside its engines, pins toward them
+   * - ``fakeregfile_64x64`` (history)
+     - 8.36 x 28.00
+     - 2
+     - above the PLL keep-out in the southwest
+   * - ``fakeregfile_128x64`` (dump queues)
+     - 8.36 x 33.60
+     - 2
+     - east edge, beside the stream pins
+
+The two tile rows sit under the bank row with a 12 um channel down the middle
+for the broadcast buses and the clock trunk. The east tiles are mirrored so
+that both engine stacks face that channel and each channel-state memory
+faces its own engines. Narrow channels between macros and a 3 um strip along
+every memory's pin edge carry soft blockages, so global placement leaves them
+to the capture flops and to hold buffers. The macro script finds every macro
+by its master and instance name and derives all positions from the core and
+macro sizes.
+
+The engine's signals and supply stop at M5, so the top routes over the
+engines on M6 and M7.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``lane0_*`` (northmost), ``lane1_*``, ``lane2_*``, each clock beside its data
+   * - East
+     - ``incr_axis_*``, ``dump_axis_*``
+   * - North
+     - ``ring_*``
+   * - South
+     - ``core_clk`` and ``core_rst_n`` just east of the keep-out, then the test ports
+
+Scan
+~~~~
+
+Synthesis maps every flop to ``SDFHx1`` with its scan pins tied off, and the
+layout connects ``SE`` to ``scan_en`` before the floorplan and stitches the
+chains by location after global placement. Each chain stays inside one clock
+domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+   * - 0 to 7
+     - ``core_clk``, one per engine
+     - 1,093
+   * - 8 to 11
+     - ``core_clk``, the top's core logic
+     - about 1,310
+   * - 12 to 14
+     - ``lane0_rclk`` to ``lane2_rclk``
+     - 296
+   * - 15
+     - ``ring_clk``
+     - 438
+
+``SDFHx1`` has only a QN output, so a chain inverts at every flop. No chain
+ends on a synchronizer's first stage.

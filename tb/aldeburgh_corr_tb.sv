@@ -176,6 +176,14 @@ module aldeburgh_corr_tb;
     endcase
   endfunction
 
+  function automatic void hold_sample(int lane);
+    case (lane)
+      0: lane0.gaps++;
+      1: lane1.gaps++;
+      default: lane2.gaps++;
+    endcase
+  endfunction
+
   function automatic longint lane_start(int lane);
     case (lane)
       0: return lane0.start;
@@ -187,10 +195,14 @@ module aldeburgh_corr_tb;
   // Start every lane's epoch 0 a number of samples from now, each lane with
   // its own skew.
   int lane_skew [3];
+  int bring_up_skew = 8;
+  bit lane0_last = 0;
 
   function automatic void start_streams(int lead, int max_skew);
     for (int l = 0; l < 3; l++)
       lane_skew[l] = urange(0, max_skew);
+    if (lane0_last)
+      lane_skew[0] = ((lane_skew[1] > lane_skew[2]) ? lane_skew[1] : lane_skew[2]) + 1;
     lane0.marker_epoch = -1000000;
     lane1.marker_epoch = -1000000;
     lane2.marker_epoch = -1000000;
@@ -868,7 +880,7 @@ module aldeburgh_corr_tb;
     for (int c = 0; c < CHANNELS; c++)
       write_word1(channel_word[c], 1);
     wait_copy_done();
-    start_streams(urange(20, 200), 8);
+    start_streams(urange(20, 200), bring_up_skew);
   endtask
 
   // Wait until the records of a block have arrived (or a later block has)
@@ -1298,6 +1310,103 @@ module aldeburgh_corr_tb;
       report_error($sformatf("no drops in a queue (%0d, %0d)", scoreboard.missing[0], scoreboard.missing[1]));
     $display("dropped records per queue: %0d %0d", scoreboard.missing[0], scoreboard.missing[1]);
     check_drops();
+
+    // Fill both queues, then let single beats out, each a little over a slot
+    // apart. Each beat frees one entry of the queue whose record is being
+    // sent, so that queue is offered records at 127, 126, 125, 124 and 123
+    // entries used and takes the last one into its last free entry.
+    dump_hold = 1;
+    repeat (8 * SLOT_CYCLES) @(posedge core_clk);
+    for (int beat = 0; beat < 12; beat++) begin
+      dump_hold = 0;
+      @(posedge core_clk);
+      dump_hold = 1;
+      repeat (urange(SLOT_CYCLES + 100, SLOT_CYCLES + 400)) @(posedge core_clk);
+    end
+
+    // The queues first send what they held, so the newest block is known
+    // only after they have drained.
+    dump_hold = 0;
+    repeat (2 * SLOT_CYCLES) @(posedge core_clk);
+    wait_blocks(2);
+    close_blocks();
+    $display("dropped records per queue after the single beats: %0d %0d", scoreboard.missing[0],
+             scoreboard.missing[1]);
+    check_drops();
+  endtask
+
+  // Lanes that hold a sample back now and then. Each lane in turn skips one
+  // tick, so the skew moves by a sample and comes back. A round takes at least
+  // 180 samples, so an epoch grows by at most 6 sample periods (72 cycles) and
+  // its commit stays inside the 128 cycles before a blank block. None of this
+  // may cost alignment. Lane 0 starts last and skips first, so the common pops
+  // wait for its samples and would read any entry not yet written.
+  task automatic test_gaps();
+    int rounds;
+    bit [15:0] losses_before;
+    bit [15:0] losses_after;
+    int first_block;
+    rounds = 12;
+    void'($value$plusargs("rounds=%d", rounds));
+    bring_up_skew = 4;
+    lane0_last = 1;
+    bring_up(0);
+    wait_block(1, CHANNELS);
+    ring_read(REG_ALIGN_LOSS, losses_before);
+    first_block = newest_dump_block + 1;
+    for (int round = 0; round < rounds; round++) begin
+      for (int l = 0; l < 3; l++) begin
+        wait_lane_index(l, lane_index(l) + urange(60, 120));
+        hold_sample(l);
+      end
+      if (verbose)
+        $display("[%0t] gap round %0d, lanes at %0d %0d %0d", $time, round, lane_index(0),
+                 lane_index(1), lane_index(2));
+    end
+    wait_blocks(2);
+    close_blocks();
+    repeat (100) @(posedge ring_clk);
+    ring_read(REG_ALIGN_LOSS, losses_after);
+    if (losses_after != losses_before)
+      report_error($sformatf("ALIGN_LOSS went from %0d to %0d while lanes held samples back",
+                             losses_before, losses_after));
+    if (scoreboard.blank_blocks != 0)
+      report_error($sformatf("%0d blank blocks while lanes held samples back", scoreboard.blank_blocks));
+    for (int k = first_block; k <= scoreboard.processed; k++)
+      if (scoreboard.block_matched.exists(k) && scoreboard.block_matched[k] != CHANNELS)
+        report_error($sformatf("only %0d records of block %0d match", scoreboard.block_matched[k], k));
+    $display("gaps: %0d rounds, blocks %0d to %0d checked", rounds, first_block, scoreboard.processed);
+    check_drops();
+  endtask
+
+  // All three markers move 19 samples early. The early markers cost the epoch
+  // being written, and a blank block runs in its place. The next commit then
+  // falls inside the last 128 cycles of that blank block, about 100 cycles
+  // before its end, so it must wait for the end and still be correlated.
+  task automatic test_defer();
+    int jumped;
+    bit [15:0] losses;
+    bring_up(0);
+    wait_block(1, CHANNELS);
+    jumped = lane_epoch(0) + 1;
+    wait_lane_index(0, longint'(jumped) * SAMPLES + urange(300, 700));
+    ring_read(REG_ALIGN_LOSS, losses);
+    for (int l = 0; l < 3; l++)
+      set_lane_start(l, lane_start(l) - 19);
+    wait_lane_index(0, longint'(jumped + 3) * SAMPLES + 300);
+    wait_blocks(2);
+    close_blocks();
+    repeat (100) @(posedge ring_clk);
+    expect_register(REG_ALIGN_LOSS, losses + 1, "ALIGN_LOSS after the markers moved");
+    if (epoch_used(jumped))
+      report_error($sformatf("epoch %0d, cut by the early markers, reached the engines", jumped));
+    for (int j = jumped + 1; j <= jumped + 3; j++)
+      if (!epoch_used(j))
+        report_error($sformatf("epoch %0d after the early markers was not correlated", j));
+    if (scoreboard.blank_blocks != 1)
+      report_error($sformatf("%0d blank blocks for one lost epoch", scoreboard.blank_blocks));
+    $display("defer: markers moved in epoch %0d, %0d blank blocks", jumped, scoreboard.blank_blocks);
+    check_drops();
   endtask
 
   // Malformed records, the edge channels of every memory, a disabled channel
@@ -1509,6 +1618,8 @@ module aldeburgh_corr_tb;
       "records": test_records();
       "load_race": test_load_race();
       "ring_reset": test_ring_reset();
+      "gaps": test_gaps();
+      "defer": test_defer();
       default: report_error({"unknown test ", name});
     endcase
   endtask

@@ -100,6 +100,7 @@ module corr_engine_tb;
   bit shuffle = 1'b0;
   bit edge_corrections = 1'b0;
   bit loads_late = 1'b0;
+  bit meet = 1'b0;
   longint first_start = 64;
 
   int errors = 0;
@@ -139,6 +140,10 @@ module corr_engine_tb;
     return control(slot)[18];
   endfunction
 
+  function automatic bit reset_held(int slot);
+    return control(slot)[19];
+  endfunction
+
   function automatic longint reset_offset(int slot);
     return longint'(control(slot)[35:20]);
   endfunction
@@ -156,9 +161,79 @@ module corr_engine_tb;
     return slot_reset(slot) ? reset_offset(slot) : 64'd1 << 40;
   endfunction
 
-  // The late case puts the last load beat in the cycle before slot_start
-  function automatic longint load_lead();
-    return loads_late ? 64'd8 : LOAD_LEAD;
+  // Meeting orders, one per slot in turn:
+  //   0  beat 4, then the group 0 correction 1 to 8 cycles later (1 on every other pass)
+  //   1  beat 4 last before slot_start, the group 1 correction 1 to 8 cycles after it
+  //   2  beat 4 and the group 0 correction in one cycle
+  //   3  the group 0 correction 1 to 8 cycles before beat 4
+  // Beat 4 reruns the multiply for the new carr_incr, so each order overlaps
+  // the correction and the rerun differently. Every order still loads beat 4
+  // before slot_start and each correction at least 8 cycles ahead of its group.
+  function automatic int meet_order(int slot);
+    return slot % 4;
+  endfunction
+
+  function automatic longint meet_step(int slot);
+    return longint'(slot) / 4;
+  endfunction
+
+  // First load beat, cycles before slot_start
+  function automatic longint load_lead(int slot);
+    longint step;
+    step = meet_step(slot);
+    if (loads_late) begin
+      return 8;
+    end
+    if (!meet) begin
+      return LOAD_LEAD;
+    end
+    case (meet_order(slot))
+      0: return 13 + ((step % 2 == 0) ? 0 : 1 + (step / 2) % 7);
+      1: return 8;
+      2: return 13 + step % 8;
+      default: return 13;
+    endcase
+  endfunction
+
+  function automatic bit beat_four_last(int slot);
+    return meet && meet_order(slot) == 1;
+  endfunction
+
+  // Cycle of load beat 4
+  function automatic longint beat_four_at(int slot);
+    if (beat_four_last(slot)) begin
+      return start_of(slot) - 1;
+    end
+    return start_of(slot) - load_lead(slot) + 4;
+  endfunction
+
+  // Fixed correction cycle of groups 0 and 1, or -1 for a random one
+  function automatic longint meet_correction(int slot, int group);
+    longint step;
+    step = meet_step(slot);
+    if (!meet) begin
+      return -1;
+    end
+    if (group == 0) begin
+      case (meet_order(slot))
+        0: return start_of(slot) - 8;
+        2: return beat_four_at(slot);
+        3: return beat_four_at(slot) - 1 - step % 8;
+        default: return -1;
+      endcase
+    end
+    if (group == 1 && meet_order(slot) == 1) begin
+      return start_of(slot) + 1 + step % 8;
+    end
+    return -1;
+  endfunction
+
+  // First cycle out of reset. A held reset ends with the first load beat of the next slot.
+  function automatic longint release_of(int slot);
+    if (reset_held(slot)) begin
+      return start_of(slot + 1) - load_lead(slot + 1);
+    end
+    return start_of(slot) + reset_offset(slot) + RESET_CYCLES;
   endfunction
 
   task automatic wait_cycle(longint target);
@@ -273,7 +348,7 @@ module corr_engine_tb;
           low = high - 32;
         end else begin
           low = start_of(slot - 1) + longint'(16 * GROUPS - 15);
-          release_cycle = start_of(slot - 1) + reset_offset(slot - 1) + RESET_CYCLES + 2;
+          release_cycle = release_of(slot - 1) + 2;
           if (slot_reset(slot - 1) && low < release_cycle) begin
             low = release_cycle;
           end
@@ -282,6 +357,9 @@ module corr_engine_tb;
           when = (group % 2 == 0) ? low : high;
         end else begin
           when = low + longint'(pick(0, int'(high - low)));
+        end
+        if (meet_correction(slot, group) >= 0) begin
+          when = meet_correction(slot, group);
         end
         if (16 * longint'(group) + 8 >= cut_at(slot)) begin
           break;
@@ -303,7 +381,7 @@ module corr_engine_tb;
       if (slot_reset(slot)) begin
         wait_cycle(start_of(slot) + reset_offset(slot));
         core_rst_n = 1'b0;
-        repeat (int'(RESET_CYCLES)) @(negedge core_clk);
+        wait_cycle(release_of(slot));
         core_rst_n = 1'b1;
       end
     end
@@ -317,6 +395,9 @@ module corr_engine_tb;
     for (int beat = 0; beat < 8; beat++) begin
       order[beat] = beat;
     end
+    if (beat_four_last(slot)) begin
+      order = '{0, 1, 2, 3, 5, 6, 7, 4};
+    end
     if (shuffle) begin
       for (int beat = 7; beat > 0; beat--) begin
         other = pick(0, beat);
@@ -325,7 +406,7 @@ module corr_engine_tb;
         order[other[2:0]] = swap;
       end
     end
-    wait_cycle(start_of(slot) - load_lead());
+    wait_cycle(start_of(slot) - load_lead(slot));
     for (int beat = 0; beat < 8; beat++) begin
       ld_valid = 1'b1;
       ld_beat = 3'(order[beat]);
@@ -405,13 +486,13 @@ module corr_engine_tb;
     longint next_load;
     for (int slot = 0; slot < slot_count; slot++) begin
       if (slot > 0 && !slot_reset(slot - 1)) begin
-        next_load = start_of(slot) - load_lead();
+        next_load = start_of(slot) - load_lead(slot);
         check_slot(slot - 1, next_load);
       end
       load_slot(slot);
     end
     if (!slot_reset(slot_count - 1)) begin
-      check_slot(slot_count - 1, start_of(slot_count) - load_lead());
+      check_slot(slot_count - 1, start_of(slot_count) - load_lead(slot_count));
     end
   endtask
 
@@ -443,6 +524,11 @@ module corr_engine_tb;
       "late_load": begin
         case_name = "basic";
         loads_late = 1'b1;
+      end
+      "meet": begin
+        case_name = "basic";
+        meet = 1'b1;
+        random_state = 32'h5eed_0f0e;
       end
       "states": begin
         case_name = "states";

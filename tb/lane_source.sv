@@ -19,6 +19,10 @@ module lane_source #(
   real delay_max_ns = 4.5;
   bit running = 0;
 
+  // Ticks left without a sample. Each one delays the rest of the stream by one
+  // sample, as a PHY that holds a sample back.
+  int gaps = 0;
+
   // tick counts rising edges; sample 0 of epoch 0 goes out on tick start
   longint tick = 0;
   longint start = 64'sh7fff_ffff_ffff;
@@ -55,7 +59,13 @@ module lane_source #(
       tick++;
       launch_ns = delay_min_ns + (delay_max_ns - delay_min_ns) * real'($urandom % 1001) / 1000.0;
       #(launch_ns);
-      data = word_at(tick - start);
+      if (gaps > 0) begin
+        gaps--;
+        start++;
+        data = {2'b00, 16'(hash4(32'h9a95, LANE, int'(tick), 0))};
+      end else begin
+        data = word_at(tick - start);
+      end
       if (data[16])
         marker_epoch = floor_div(tick - start, SAMPLES);
       #(half_ns - launch_ns);

@@ -65,7 +65,8 @@ The 17 words of slot ``i`` start at line ``1 + 17*i``:
 Offset  Content
 ======  =====================================================================
 0       control: ``[15:0]`` pool block, ``[16]`` blank, ``[17]`` dump due,
-        ``[18]`` reset during the slot, ``[35:20]`` reset cycle counted from
+        ``[18]`` reset during the slot, ``[19]`` reset held until the first
+        load beat of the next slot, ``[35:20]`` reset cycle counted from
         ``slot_start``
 1-8     load beats 0 to 7 (word 0, then word 1)
 9-12    expected save beats (``xfer_sel`` 0 to 3)
@@ -73,7 +74,9 @@ Offset  Content
 ======  =====================================================================
 
 A slot with the reset flag is cut by ``core_rst_n``, and its results are not
-checked. Pool block 6 is all zero and serves the blank slots.
+checked. A held reset ends in the cycle of the next slot's first load beat,
+so that the load meets whatever the reset left in the engine's sample line.
+Pool block 6 is all zero and serves the blank slots.
 """
 
 import sys
@@ -320,7 +323,7 @@ class SlotList:
         self.words = []
         self.dumps = 0
 
-    def add(self, word0, word1, block, blank=False, reset_cycle=None):
+    def add(self, word0, word1, block, blank=False, reset_cycle=None, reset_held=False):
         if blank:
             block = POOL_BLANK
         bands, corrections = self.pool[block]
@@ -329,7 +332,7 @@ class SlotList:
 
         control = block | (int(blank) << 16) | (int(result.dump) << 17)
         if reset_cycle is not None:
-            control |= (1 << 18) | (reset_cycle << 20)
+            control |= (1 << 18) | (int(reset_held) << 19) | (reset_cycle << 20)
         self.words.append(control)
         self.words += beats(word0) + beats(word1) + beats(result.save)
         self.words += beats(result.body) if result.dump else [0] * 4
@@ -478,11 +481,12 @@ def engine_reset(rng, pool):
     slots = SlotList(pool)
     configs = [random_word1(rng, 44 + slot, band=slot % 4) for slot in range(4)]
     states = [0] * 4
-    resets = {2: 517, 5: 1041, 9: 30}
+    resets = {2: (517, False), 5: (1041, False), 9: (30, False), 10: (1000, True)}
     for index in range(12):
         slot = index % 4
+        reset_cycle, reset_held = resets.get(index, (None, False))
         states[slot] = slots.add(states[slot], configs[slot].pack(), index % 6,
-                                 reset_cycle=resets.get(index))
+                                 reset_cycle=reset_cycle, reset_held=reset_held)
     return slots
 
 
