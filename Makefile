@@ -18,19 +18,33 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/aldeburgh_corr/config.mk WORK_HOME=$(
 ENGINE_RESULTS = $(BUILD)/corr_engine/results/asap7/corr_engine/base
 TOP_RESULTS = $(BUILD)/aldeburgh_corr/results/asap7/aldeburgh_corr/base
 VIEWS = $(BUILD)/corr_engine/views
-ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_SOURCE ?= 6_final
 
-# Layout picture of a stage, from the DEF that the stage report writes
+# The project's own checks, each an executable run from the root without
+# arguments once both sign-off runs are done
+OWN_CHECKS ?=
+
+# Layout picture of a stage, from the DEF that the stage report writes. It is
+# cut to 64 colours, which keeps a routed picture near 120 kB.
 define picture
+mkdir -p $(BUILD)/pictures
 klayout -b -r flow/scripts/layout_png.py -rd design=$(BUILD)/$(1)/objects/asap7/$(1)/base/$(STAGE).def \
   -rd lefs=$(BUILD)/$(1)/objects/asap7/$(1)/base/$(STAGE).lefs \
-  -rd png=$(BUILD)/$(1)/$(STAGE).png
+  -rd png=$(BUILD)/pictures/$(1)_$(STAGE).png
+if command -v convert >/dev/null; then \
+  convert $(BUILD)/pictures/$(1)_$(STAGE).png -colors 64 PNG8:$(BUILD)/pictures/$(1)_$(STAGE).png; \
+else \
+  echo "convert not found: $(1)_$(STAGE).png left at full colour"; \
+fi
 endef
 
-.PHONY: all synth-engine place-engine abstract-engine synth-top place-top \
+.PHONY: all ci signoff synth-engine place-engine abstract-engine synth-top place-top \
         cts-engine route-engine cts-top route-top report-engine report-top
 
-all: place-top
+all: route-top
+
+ci:
+	bash scripts/ci.sh
 
 # Engine
 synth-engine:
@@ -46,11 +60,12 @@ cts-engine: place-engine
 
 route-engine: cts-engine
 	$(ENGINE) route finish 2>&1 | tee $(BUILD)/corr_engine/route.log
+	$(MAKE) report-engine STAGE=6_final
 
 # One session a corner, so that each view has its own corner's delays
 abstract-engine:
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEWS_DIR=$(VIEWS) || exit 1; \
 	done
@@ -65,9 +80,14 @@ synth-top: $(VIEWS)/corr_engine.lef
 	mkdir -p $(BUILD)/aldeburgh_corr
 	$(TOP) synth 2>&1 | tee $(BUILD)/aldeburgh_corr/synth.log
 
+# Without views the top starts from the placed engine, as CI does. The
+# signed-off top takes them from the routed engine.
 $(VIEWS)/corr_engine.lef:
 	$(MAKE) place-engine
-	$(MAKE) abstract-engine
+	$(MAKE) abstract-engine ABSTRACT_SOURCE=3_place
+
+$(VIEWS)/corr_engine_fast.lib: $(ENGINE_RESULTS)/6_final.odb
+	$(MAKE) abstract-engine ABSTRACT_SOURCE=6_final
 
 place-top: synth-top
 	$(TOP) place 2>&1 | tee $(BUILD)/aldeburgh_corr/place.log
@@ -78,8 +98,21 @@ cts-top: place-top
 
 route-top: cts-top
 	$(TOP) route finish 2>&1 | tee $(BUILD)/aldeburgh_corr/route.log
+	$(MAKE) report-top STAGE=6_final
 
 report-top:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
 	  REPORT_STAGE=$(STAGE) CORNERS=slow
 	$(call picture,aldeburgh_corr)
+
+# Sign-off
+# Every run goes ahead when an earlier one fails, and the target fails at the end.
+signoff:
+	$(MAKE) route-engine
+	$(MAKE) $(VIEWS)/corr_engine_fast.lib
+	$(MAKE) route-top
+	status=0; \
+	signoff run signoff/corr_engine.toml || status=1; \
+	signoff run signoff/aldeburgh_corr.toml || status=1; \
+	for check in $(OWN_CHECKS); do $$check || status=1; done; \
+	exit $$status

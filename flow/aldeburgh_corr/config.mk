@@ -11,9 +11,12 @@ MEMORIES = fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256
 MEMORY_LIBS = $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export MACRO_LIBS_SLOW = $(MEMORY_LIBS) $(ENGINE_VIEWS)/corr_engine_slow.lib
 export MACRO_LIBS_FAST = $(MEMORY_LIBS) $(ENGINE_VIEWS)/corr_engine_fast.lib
+export MACRO_LIBS_TYPICAL = $(MEMORY_LIBS) $(ENGINE_VIEWS)/corr_engine_typical.lib
 export ADDITIONAL_LEFS = $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lef/$(name).lef) \
                          $(ENGINE_VIEWS)/corr_engine.lef
 export SYNTH_BLACKBOXES = corr_engine
+ENGINE_GDS ?= $(ROOT)/build/corr_engine/results/asap7/corr_engine/base/6_final.gds
+export ADDITIONAL_GDS = $(ENGINE_GDS)
 
 # Synthesis takes the engine's ports from its RTL as a black box. Its Liberty
 # view, read as a cell, breaks Yosys's hierarchy pass on the bus pins.
@@ -40,3 +43,6 @@ export KEEPOUT_SIZE = 20
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 export SCAN_CHAINS = core_clk core_clk core_clk core_clk lane0_rclk lane1_rclk lane2_rclk ring_clk
+
+# Clock tree
+export PRE_CTS_TCL = $(STEPS)/memory_clocks.tcl

@@ -35,6 +35,23 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEWS_DIR)
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# The top's floorplan depends on the LEF, so an unchanged LEF keeps its date.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef.new
+  set same 0
+  if {[file exists $lef]} {
+    set channel [open $lef]
+    set old [read $channel]
+    close $channel
+    set channel [open $lef.new]
+    set same [expr {$old eq [read $channel]}]
+    close $channel
+  }
+  if {$same} {
+    file delete $lef.new
+  } else {
+    file rename -force $lef.new $lef
+  }
 }

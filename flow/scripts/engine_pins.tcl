@@ -31,7 +31,7 @@ proc place_edge { names x height pitch layer } {
   foreach name $names {
     incr index
     set y [expr {round($index * $step / $pitch) * $pitch}]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.024 0.2} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.2 0.024} -force_to_die_boundary
   }
 }
 

@@ -17,5 +17,19 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.max_hier()
-view.zoom_fit()
-view.save_image(png, 800, 800)
+
+# Vias hidden, so that a routed picture stays small
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current().dup()
+    if properties.source.startswith("V"):
+        properties.visible = False
+        view.set_layer_properties(layers, properties)
+    layers.next()
+
+# Image cut to the die's shape, 800 pixels wide
+box = view.cellview(0).cell.dbbox()
+width = 800
+height = round(width * box.height() / box.width())
+view.zoom_box(box)
+view.save_image(png, width, height)

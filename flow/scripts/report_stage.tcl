@@ -6,7 +6,11 @@ load_design $stage.odb $stage.sdc
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set cells 0
@@ -51,6 +55,7 @@ proc note { channel text } {
 note $summary "stage $stage, corner $::env(CORNERS)"
 note $summary "setup wns [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps"
 note $summary "setup tns [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] ps"
+note $summary "hold wns [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
 note $summary "cells $cells (flops $flops, scan $scan, slvt [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]%), taps and fill $physical"
 dict for {name count} $macros {
   note $summary "macro $name x $count"
@@ -68,6 +73,10 @@ close $summary
 report_design_area
 report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 1 > $::env(REPORTS_DIR)/${stage}_setup_paths.txt
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $::env(REPORTS_DIR)/${stage}_setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -fields {fanout} -digits 1 > $::env(REPORTS_DIR)/${stage}_hold_paths.txt
+if {[string index $stage 0] >= 4} {
+  report_clock_latency -digits 1 > $::env(REPORTS_DIR)/${stage}_clock_latency.txt
+}
 
 # Inputs for the layout picture
 write_def $::env(OBJECTS_DIR)/$stage.def
