@@ -24,7 +24,7 @@ against the requirements, done the same way.
      - The other lanes must show their marker within 10 samples (120 core
        cycles) of the first, or all held markers are dropped and the hunt
        restarts. A lane that is down takes no part.
-     - bench run ``lane_reset_marker``; ``reset_sweep``
+     - bench runs ``lane_marker`` and ``reset_sweep``
    * - 2
      - Lane 2 slips one sample late at count 500. The swap after sample 1,023
        would hand the engines shifted L5 samples.
@@ -38,7 +38,7 @@ against the requirements, done the same way.
      - Each elastic buffer is reset as one unit. Each side's reset is
        synchronized into the other, the core stops reading first, and
        neither side restarts until both are out of reset.
-     - bench runs ``reset_core`` and ``reset_lanes``
+     - bench runs ``core_reset`` and ``lane_reset``; four-state simulation
    * - 4
      - ``core_rst_n`` falls just after an edge while ``incr_axis_tvalid`` is
        high, so the processor counts a beat that the reset loses, and a dump
@@ -47,7 +47,7 @@ against the requirements, done the same way.
      - A record cut by reset is dropped and counted. A cut dump record is
        recognized from the record length up to the next ``tlast``. The pin
        gating of the first fix was replaced by row 15.
-     - bench run ``reset_core``; four-state simulation of the ports
+     - bench run ``core_reset``; four-state simulation of the ports
    * - 5
      - A ring write lands in the cycle the core copies the configuration, and
        the shadow takes a mix of old and new bits. After a core reset alone
@@ -56,7 +56,7 @@ against the requirements, done the same way.
      - The ring-side holding register is frozen from request to
        acknowledge, and a write during the wait raises a new request. A core
        reset asks for a full copy before the aligner starts.
-     - bench runs ``ring_copy`` and ``reset_core``
+     - bench runs ``ring_reset`` and ``core_reset``
    * - 6
      - With one register stage only where a broadcast run is long, engines
        and bands go out of step by a cycle, and one sample in 16 meets the
@@ -64,13 +64,14 @@ against the requirements, done the same way.
      - high
      - Every branch of every broadcast bus has one register at the source
        and one at each tile entry.
-     - ``reset_sweep`` correction check; gate-level simulation
+     - ``reset_sweep`` correction check; every dump of ``workload`` against
+       the model
    * - 7
      - An increment record for channel 37 carries no channel number, so it
        cannot be steered to memory 1, entry 31.
      - medium
      - Word 1 carries its channel number.
-     - bench run ``channels``: first and last channel of every memory
+     - bench run ``records``: first and last channel of every memory, and a disabled channel
    * - 8
      - The non-engine estimates add up to 14,200 cells, not 14,500.
      - low
@@ -100,8 +101,8 @@ against the requirements, done the same way.
      - A blank block runs when no commit comes within 128 cycles of a
        block's due time, on the epoch cadence. It advances NCOs, code and stamps by 1,024 samples with
        zero samples, and dumps that contain it carry the blank flag.
-     - bench runs ``slip``, ``reset_lanes`` and ``lane_reset_marker``: stamps
-       against real time after realignment
+     - bench runs ``slip``, ``lane_reset``, ``lane_marker`` and ``defer``:
+       stamps against real time after realignment
    * - 12
      - A marker error discards epoch 5. If the writer reuses set 1 but the
        tracker follows j mod 2, every later group gets another epoch's
@@ -126,7 +127,8 @@ against the requirements, done the same way.
      - After core reset every used entry is cleared before increments or
        blocks are accepted. A channel starts from a defined word 0 when it is
        enabled and not yet active.
-     - gate-level simulation from random memory contents; ``channels``
+     - every bench run starts from random memory contents; four-state
+       simulation (0 of 176 used entries unknown after reset); ``records``
    * - 15
      - Gating ``incr_axis_tready`` and ``dump_axis_tvalid`` with an
        asynchronous reset at the pin can change them just before the
@@ -134,4 +136,4 @@ against the requirements, done the same way.
      - medium
      - Reset assertion is synchronized as well as release. Handshake outputs
        come from flops cleared on the edge that puts their logic into reset.
-     - ``reset_core``; the output timing check covers every handshake output
+     - bench run ``core_reset``; four-state simulation through each reset

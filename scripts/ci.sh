@@ -38,9 +38,7 @@ clean_log() {
 }
 
 # Sign-off on the sources
-# Mutants join once both benches pass: swap the two lines below.
-signoff_checks=lock,design,bench
-# signoff_checks=lock,design,bench,mutants
+signoff_checks=lock,design,bench,coverage,mutants
 
 signoff run signoff/corr_engine.toml --only "$signoff_checks" >"$out/sources_corr_engine.run" 2>&1 &
 engine_sources=$!
@@ -127,6 +125,9 @@ bad_input() {
 }
 
 check floorplan_bad_input bad_input
+
+# Four-state reset simulation of the RTL
+check fourstate python3 scripts/fourstate_sim.py --build "$out/fourstate"
 
 # Sign-off on the sources, started at the top
 check sources_corr_engine sources "$engine_sources" corr_engine
