@@ -75,6 +75,83 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 30,359
      - 53.4%
      - :doc:`top-placement`
+   * - engine-5
+     - corr_engine
+     - clock tree
+     - +78.3
+     - 0
+     - +31.3 (SS)
+     - not run
+     - not run
+     - 7,118
+     - 68.7%
+     - :doc:`engine-route`
+   * - engine-6
+     - corr_engine
+     - GDS, signoff
+     - +38.6
+     - 0
+     - +7.2 (FF)
+     - none
+     - 0
+     - 7,794 with tree
+     - 73.7%
+     - :doc:`engine-route`
+   * - engine-7
+     - corr_engine
+     - GDS, signoff
+     - +51.3
+     - 0
+     - +5.0 (FF)
+     - none
+     - 0
+     - 7,849 with tree
+     - 74.7%
+     - :doc:`engine-route`
+   * - engine-8
+     - corr_engine
+     - GDS, SIGNOFF PASS
+     - +46.3
+     - 0
+     - +17.7 (FF)
+     - none
+     - 0
+     - 8,604 with tree and hold
+     - 79.1%
+     - :doc:`engine-route`
+   * - top-5
+     - aldeburgh_corr
+     - placement and repair
+     - -0.8
+     - -1.1
+     - +12.7 (ideal)
+     - not run
+     - not run
+     - 30,851
+     - 53.6%
+     - :doc:`top-placement`
+   * - top-5 tree
+     - aldeburgh_corr
+     - clock tree
+     - +2.3
+     - 0
+     - repaired
+     - not run
+     - not run
+     - 30,851 and tree
+     - 53.6%
+     - :doc:`top-clock-tree`
+   * - top-6
+     - aldeburgh_corr
+     - global route
+     - +18.0
+     - 0
+     - -115.6 (stopped)
+     - none
+     - not run
+     - 30,851 and tree
+     - 53.6%
+     - :doc:`top-clock-tree`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the eight
 engine outlines over the core, as the plan defines it.

@@ -1,0 +1,54 @@
+Top clock tree
+==============
+
+Runs top-5 and top-6 built the top's ``core_clk`` tree on the placed top-5
+database. The engines' clock pins sit on the tree as macros whose Liberty
+carries their own insertion (91 to 110 ps at the slow corner), and the SRAM
+clock pins are taken off the tree before it is built and hung on the
+register tree after it, as the plan asks.
+
+Top-5's stock tree gave 7 buffer stages on every path and failed both
+limits. The flat report (our clock script over both levels, placement
+estimates) read:
+
+.. code-block:: text
+
+   slow  top registers 342 to 409 ps, engine registers 373 to 400, memories 378 to 465
+   fast  top registers 225 to 288 ps, engine registers 249 to 268, memories 257 to 338
+   core_clk FAILS insertion at slow (465 ps, limit 350) and skew at both corners (123 and 114 ps)
+
+The time went into two wire buffers that ``repair_clock_nets`` put on the
+long run from the pin beside the keep-out (22 and 42 ps), the hop to the
+register root (57 ps), five H-tree levels (34 to 43 ps each) and the leaf
+(74 ps). Memories hung on a leaf up to 31 um from its buffer came out up to
+56 ps after the registers. Hold repair needed 5,827 buffers, mostly for the
+memories' 50 ps hold.
+
+Top-6 used SLVT clock buffers and clusters of 40 sinks (one H-tree level
+less), replaced the trunk from the pin with a ``BUFx24`` every 70 um, and
+gave each memory its own clock buffer beside its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-5
+     - top-6
+   * - Insertion, slow (ps)
+     - 465
+     - 386
+   * - Skew, slow and fast (ps)
+     - 123, 114
+     - 58.4, 59.9
+   * - Hold buffers
+     - 5,827
+     - 3,258
+   * - Setup after repair (ps)
+     - +2.3
+     - +1.2
+
+Top-6 still misses the 350 ps insertion limit at the slow corner. Its
+global route had no overflow (17.8% of resources), but with global-route
+parasitics hold repair stalled at -115.6 ps on 900 endpoints, the worst at
+``u_chan_mgr.g_port[1].u_state_port.xfer_beat`` fed by the engines'
+``xfer_data``, so the run was stopped before detailed routing.

@@ -13,28 +13,33 @@ AXI4-Streams, and a register ring carries the configuration.
 
 ![Top level after placement (run top-3)](runs/aldeburgh_corr_place.png)
 
-The design is not signed off. Both levels are placed at 0.833 ns; clock
-trees, routing, GDS and the full `signoff` runs are the next work.
+The design is not signed off. The engine partition is routed to GDS and
+passes every `signoff` check but the record of its figures (run engine-7);
+the top is placed at 0.833 ns, and its clock tree, routing and sign-off are
+the next work.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.833 ns | engine +82.6 ps, top -3.6 ps WNS after placement (slow corner, ideal clocks) | engine-3, top-3 |
-| Hold, fast corner | met | not run | |
+| Core clock, setup at SS with 5% OCV | 0.833 ns | engine +51.3 ps (signoff, extracted); top -0.8 ps after placement (ideal clocks) | engine-7, top-5 |
+| Hold at SS, TT and FF | met | engine +5.0 ps worst (FF, signoff); top not run | engine-7 |
 | Channels per 12,288-cycle block | 88 or more | 88 | bench `workload` |
-| Correction latency | 90 cycles or less | 74 | bench `workload` |
+| Correction latency | 90 cycles or less | 75 | bench `workload` |
 | Epoch exit spread across lanes | 0 cycles | 0 | bench `workload` |
 | Reset sweep (20 runs, random lane phases and skews up to 8 samples) | all hold | 20 of 20 | bench `reset_sweep` |
-| Cells as placed | about 53,000 | 86,183 (8 x 6,978 + 30,359) | engine-3, top-3 |
-| Starting utilization | 53%, 1.25:1 | 53.4%, 253.37 x 202.50 um | top-3 |
-| PLL keep-out | 20 x 20 um, all layers | empty of cells, pins and supply | top-3 |
-| SLVT share | 28% or less | engine 15.4%, top 2.5% | engine-3, top-3 |
-| Insertion delay, skew | 350 ps, 80 ps | not run (no clock tree yet) | |
-| Gray pointer skew, delay | 200 ps, 700 ps | not run (needs routing) | |
-| Static IR drop | 0.5% engine, 1.5% top | not run | |
+| Cells as placed | about 53,000 | 88,139 (8 x 7,161 + 30,851) | engine-7, top-5 |
+| Starting utilization | 53%, 1.25:1 | 53.6%, core 254.72 x 203.58 um | top-5 |
+| PLL keep-out | 20 x 20 um, all layers | empty of cells, pins and supply | top-5 |
+| SLVT share | 28% or less | engine 13.9%, top 2.7% | engine-7, top-5 |
+| Insertion delay, skew | 350 ps, 80 ps | engine alone 116 ps, 9.0 ps (signoff); across levels not run | engine-7 |
+| Gray pointer skew, delay | 200 ps, 700 ps | 69.9 ps, 175.6 ps (placed, estimated wires) | top-3 |
+| Static IR drop | 0.5% engine, 1.5% top | engine 0.26%; top not run | engine-7 |
+| Engine DRC, LVS | clean | 0 violations, LVS pass | engine-7 |
 
-Run records are in [runs/](runs/index.rst).
+The engine's placed count (7,161) is taken before its clock tree and hold
+buffers, as the plan defines the count. Run records are in
+[runs/](runs/index.rst).
 
 ## What is in the repository
 
