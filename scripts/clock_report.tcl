@@ -1,23 +1,7 @@
 #!/usr/bin/env tclsh
 # Clock insertion delay and skew over both levels, timed flat
 
-set passed 0
-set failed 0
-
-proc item {ok text} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $text"
-  } else {
-    incr ::failed
-    puts "FAIL $text"
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0 || $::passed == 0}]
-}
+source [file join [file dirname [info script]] measure_common.tcl]
 
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 array set option [list \
@@ -36,79 +20,18 @@ array set option [list \
   out build/measure/clock \
   platform $flow_home/platforms/asap7 \
   rc flow/scripts/parasitics.tcl]
-set spef {}
 # The tool sessions that this script starts take none of their own, so they
 # get the arguments through the environment.
 set arguments [expr {[info exists ::env(MEASURE_ARGS)] ? $::env(MEASURE_ARGS) : $argv}]
-foreach {key value} $arguments {
-  set key [string trimleft $key -]
-  if {$key in {engine-spef top-spef}} {
-    lassign [split $value =] corner file
-    dict set spef [lindex [split $key -] 0] $corner $file
-  } elseif {[info exists option($key)]} {
-    set option($key) $value
-  } else {
-    item 0 "clock/arguments unknown option --$key"
-    finish
-  }
-}
+parse_options clock $arguments {engine-spef top-spef}
 
-proc read_libraries {corner} {
-  global option
-  set tag [dict get {slow SS fast FF} $corner]
-  set lib_dir $option(platform)/lib/NLDM
-  foreach vt {LVT RVT SLVT} {
-    foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                       OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                       SEQ_${vt}_${tag}_nldm_220123.lib] {
-      read_liberty $lib_dir/asap7sc7p5t_$file
-    }
-  }
-  foreach memory $option(memories) {
-    read_liberty $lib_dir/$memory.lib
-  }
-}
-
-# Netlist and estimated parasitics of one level, in OpenROAD, for use until
-# sign-off has written its own
 if {[info commands ::ord::get_db] ne ""} {
-  read_libraries slow
-  read_db $::env(MEASURE_ODB)
-  set ::env(PLATFORM_DIR) $option(platform)
-  source $option(rc)
-
-  # Taps, fill and decaps have no Liberty view and no signal pins
-  set physical {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      set signal 0
-      foreach term [$master getMTerms] {
-        if {[$term getSigType] ni {POWER GROUND}} {
-          set signal 1
-          break
-        }
-      }
-      if {!$signal} {
-        lappend physical [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $physical $::env(MEASURE_NETLIST)
-  estimate_parasitics -placement -spef_file $::env(MEASURE_SPEF)
-  exit 0
+  export_level $option(memories)
 }
 
 # Both levels at one corner, in OpenSTA
 if {[info commands ::sta::find_timing_paths] ne ""} {
-  read_libraries $::env(MEASURE_CORNER)
-  read_verilog $::env(MEASURE_ENGINE_NETLIST)
-  read_verilog $::env(MEASURE_TOP_NETLIST)
-  link_design $option(top-design)
-  set copies [get_cells -quiet -filter "ref_name == $option(engine-master)" *]
-  read_spef $::env(MEASURE_TOP_SPEF)
-  foreach copy $copies {
-    read_spef -path [get_full_name $copy] $::env(MEASURE_ENGINE_SPEF)
-  }
+  set copies [link_levels $::env(MEASURE_CORNER) $option(memories)]
   set ::clock_tree_built 1
   read_sdc $option(sdc)
   set_propagated_clock [all_clocks]
@@ -244,13 +167,6 @@ if {[info commands ::sta::find_timing_paths] ne ""} {
   exit 0
 }
 
-# From the shell: netlists first if needed, then one session per corner
-proc run_tool {tool log} {
-  if {[catch {exec $tool -no_init -no_splash -threads 1 -exit [info script] >& $log}]} {
-    error "$tool stopped, see $log"
-  }
-}
-
 # Earliest and latest of {name time ...}: {count early early_name late late_name}
 proc spread {times} {
   set early ""
@@ -270,45 +186,14 @@ proc ps {value} {
   format %.1f $value
 }
 
+# From the shell: netlists first if needed, then one session per corner
 if {[catch {
   set ::env(MEASURE_ARGS) $arguments
-  file mkdir $option(out)
-  set netlists {}
-  set parasitics {}
-  foreach level {engine top} {
-    if {$option($level-odb) ne ""} {
-      if {![file isfile $option($level-odb)]} {
-        error "$option($level-odb) does not exist"
-      }
-      set ::env(MEASURE_ODB) $option($level-odb)
-      set ::env(MEASURE_NETLIST) [file join $option(out) $level.v]
-      set ::env(MEASURE_SPEF) [file join $option(out) ${level}_estimated.spef]
-      file delete $::env(MEASURE_NETLIST) $::env(MEASURE_SPEF)
-      run_tool openroad [file join $option(out) ${level}_export.log]
-      dict set netlists $level $::env(MEASURE_NETLIST)
-      foreach corner $option(corners) {
-        dict set parasitics $level $corner $::env(MEASURE_SPEF)
-      }
-      puts "$level: netlist and placement estimate from $option($level-odb)"
-    } else {
-      dict set netlists $level $option($level-netlist)
-      foreach corner $option(corners) {
-        if {![dict exists $spef $level $corner]} {
-          error "no $level parasitics for corner $corner"
-        }
-        dict set parasitics $level $corner [dict get $spef $level $corner]
-      }
-    }
-  }
-  foreach file [concat [dict values $netlists] [dict values [dict get $parasitics engine]] \
-                       [dict values [dict get $parasitics top]] [list $option(sdc)]] {
-    if {![file isfile $file]} {
-      error "$file does not exist"
-    }
+  set parasitics [gather_levels]
+  if {![file isfile $option(sdc)]} {
+    error "$option(sdc) does not exist"
   }
 
-  set ::env(MEASURE_ENGINE_NETLIST) [dict get $netlists engine]
-  set ::env(MEASURE_TOP_NETLIST) [dict get $netlists top]
   foreach corner $option(corners) {
     set ::env(MEASURE_CORNER) $corner
     set ::env(MEASURE_ENGINE_SPEF) [dict get $parasitics engine $corner]

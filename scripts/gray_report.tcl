@@ -1,6 +1,8 @@
 #!/usr/bin/env tclsh
 # Gray pointer crossings of the elastic buffers
 
+source [file join [file dirname [info script]] measure_common.tcl]
+
 # From the shell the script runs itself again inside OpenROAD, with the
 # arguments passed through the environment, because openroad takes none.
 if {[info commands ::ord::get_db] eq ""} {
@@ -15,24 +17,6 @@ if {[info commands ::ord::get_db] eq ""} {
     exit 1
   }
   exit 0
-}
-
-set passed 0
-set failed 0
-
-proc item {ok text} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $text"
-  } else {
-    incr ::failed
-    puts "FAIL $text"
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0 || $::passed == 0}]
 }
 
 # Late arrival in seconds of the rising clock at a register's clock pin, at
@@ -65,19 +49,7 @@ array set option [list \
   bits 5 \
   platform $flow_home/platforms/asap7 \
   rc flow/scripts/parasitics.tcl]
-set spef {}
-foreach {key value} $::env(MEASURE_ARGS) {
-  set key [string trimleft $key -]
-  if {$key eq "spef"} {
-    lassign [split $value =] corner file
-    dict set spef $corner $file
-  } elseif {[info exists option($key)]} {
-    set option($key) $value
-  } else {
-    item 0 "gray/arguments unknown option --$key"
-    finish
-  }
-}
+parse_options gray $::env(MEASURE_ARGS) spef
 
 if {[catch {
   foreach file [concat [list $option(odb) $option(sdc) $option(rc)] [dict values $spef]] {
@@ -87,21 +59,9 @@ if {[catch {
   }
 
   # Libraries, one set per corner
-  set lib_dir $option(platform)/lib/NLDM
-  set tags {slow SS fast FF}
   define_corners {*}$option(corners)
   foreach corner $option(corners) {
-    set tag [dict get $tags $corner]
-    foreach vt {LVT RVT SLVT} {
-      foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                         OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                         SEQ_${vt}_${tag}_nldm_220123.lib] {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_$file
-      }
-    }
-    foreach memory {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256} {
-      read_liberty -corner $corner $lib_dir/$memory.lib
-    }
+    read_libraries $corner {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256} -corner $corner
   }
 
   read_db $option(odb)
