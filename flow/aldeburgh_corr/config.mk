@@ -45,4 +45,11 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export SCAN_CHAINS = core_clk core_clk core_clk core_clk lane0_rclk lane1_rclk lane2_rclk ring_clk
 
 # Clock tree
+# SLVT buffers and clusters of 40 registers take one level out of the tree,
+# and post_cts.tcl lays a trunk of BUFx24 every 80 um from the core_clk pin,
+# with one more stage ahead of the engines.
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 40
+export CLOCK_TRUNK = core_clk 80 1
 export PRE_CTS_TCL = $(STEPS)/memory_clocks.tcl

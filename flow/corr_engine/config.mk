@@ -19,3 +19,8 @@ export PDN_TCL = $(STEPS)/engine_pdn.tcl
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.10
+
+# Clock tree
+# Flat timing at the top reads hold inside a block a few ps worse than the
+# block alone, so the engine keeps twice the common margin.
+export HOLD_SLACK_MARGIN = 20

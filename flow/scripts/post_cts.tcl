@@ -1,10 +1,122 @@
 # Repair after the tree
 
+# Clock trunk
+# The tree builder reaches its two roots (registers and macros) from the pin
+# beside the keep-out with two wire buffers over long hops, and each root is
+# one more stage on every path. The wire buffers and both roots are removed,
+# and a chain of large buffers, one every CLOCK_TRUNK um, runs from the pin
+# straight to the roots' loads. Both trees lose one stage, so the engines keep
+# their lead over the registers.
+if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
+  lassign $::env(CLOCK_TRUNK) port spacing macro_stages
+  set cell [lindex $::env(CTS_BUF_LIST) 0]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set chain {}
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain [$inst getName]
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+  }
+  set roots {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend roots [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $roots] > 0} {
+    remove_buffers {*}$roots
+  }
+
+  set net [$bterm getNet]
+  set target_x 0.0
+  set target_y 0.0
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set target_x [expr {$target_x + double($x) / $dbu / [llength $loads]}]
+    set target_y [expr {$target_y + double($y) / $dbu / [llength $loads]}]
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set core [$block getCoreArea]
+  set start_x [expr {double($pin_x) / $dbu}]
+  set start_y [expr {max(double($pin_y), [$core yMin] + 2 * $dbu) / $dbu}]
+  set length [expr {abs($target_x - $start_x) + abs($target_y - $start_y)}]
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set x [expr {$start_x + $fraction * ($target_x - $start_x)}]
+    set y [expr {$start_y + $fraction * ($target_y - $start_y)}]
+    insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
+      -buffer_name clock_trunk_$index -net_name clock_trunk_$index
+    set net [[lindex $loads 0] getNet]
+  }
+  utl::info FLW 943 "$port trunk: [llength $chain] wire buffers and the roots $roots replaced by $count $cell\
+ over [format %.0f $length] um to [llength $loads] loads"
+
+  # The tree builder balances the engines against an estimate of the register
+  # tree that global routing makes 30 to 40 ps slower, and the fast corner
+  # shortens the engines' own tree by a further 40 ps. Their branches get
+  # macro_stages more buffers at the trunk's end, so that they do not run
+  # ahead of the registers.
+  set macro_loads {}
+  set macro_iterms {}
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $loads {
+    set queue [list [[[$iterm getInst] findITerm Y] getNet]]
+    set block_found 0
+    while {[llength $queue] > 0 && !$block_found} {
+      set next [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$next eq "NULL"} {
+        continue
+      }
+      foreach sink [$next getITerms] {
+        set master [[$sink getInst] getMaster]
+        if {[$master getType] eq "BLOCK" && ![string match fake* [$master getName]]} {
+          set block_found 1
+        } elseif {[$sink getIoType] eq "INPUT" && [string match BUF* [$master getName]]} {
+          lappend queue [[[$sink getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    if {$block_found} {
+      lappend macro_iterms $iterm
+      lappend macro_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [[$iterm getInst] getLocation] x y
+      set x_sum [expr {$x_sum + double($x) / $dbu}]
+      set y_sum [expr {$y_sum + double($y) / $dbu}]
+    }
+  }
+  set macro_count [llength $macro_loads]
+  for {set stage 0} {$stage < $macro_stages && $macro_count > 0} {incr stage} {
+    insert_buffer -net [[[lindex $macro_iterms 0] getNet] getName] -load_pins $macro_loads -buffer_cell $cell \
+      -location [list [expr {$x_sum / $macro_count}] [expr {$y_sum / $macro_count}]] \
+      -buffer_name clock_macro_$stage -net_name clock_macro_$stage
+  }
+  utl::info FLW 944 "$port: $macro_stages more stages ahead of $macro_count macro branches"
+}
+
 # Memories onto the register tree
-# Each memory clock pin joins the register leaf whose buffer is nearest to
-# it, so that a memory is clocked with the registers around it.
+# Each memory gets a buffer of its own beside its clock pins, fed from the net
+# that feeds the nearest register leaf, so that it is clocked with the
+# registers around it.
 if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
   set block [ord::get_db_block]
+  set cell [lindex $::env(CTS_BUF_LIST) end]
   set leaves [dict create]
   foreach root [lsort -unique [lmap entry $::memory_clock_pins { lindex $entry 2 }]] {
     set queue [list [$block findNet $root]]
@@ -36,12 +148,18 @@ if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
     dict set leaves $root $found
   }
 
+  set pins_of [dict create]
   foreach entry $::memory_clock_pins {
     lassign $entry inst_name pin_name root
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    dict lappend pins_of [list $inst_name $root] $pin_name
+  }
+  set index 0
+  dict for {key pin_names} $pins_of {
+    lassign $key inst_name root
+    set inst [$block findInst $inst_name]
+    set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best NULL
     set best_distance 0
     foreach net [dict get $leaves $root] {
@@ -52,17 +170,26 @@ if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "NULL" || $distance < $best_distance} {
-          set best $net
+          set best $driver
           set best_distance $distance
         }
       }
     }
     if {$best eq "NULL"} {
-      utl::error FLW 941 "no register leaf of $root for $inst_name/$pin_name"
+      utl::error FLW 941 "no register leaf of $root for $inst_name"
     }
-    $iterm connect $best
-    utl::info FLW 942 "$inst_name/$pin_name on [$best getName],\
- [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its buffer"
+    set parent [[[$best getInst] findITerm A] getNet]
+    set load_pins {}
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect $parent
+      lappend load_pins [get_pins $inst_name/$pin_name]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -net [$parent getName] -load_pins $load_pins -buffer_cell $cell \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name memory_clock_$index -net_name memory_clock_$index
+    utl::info FLW 942 "$inst_name ($pin_names) on [$parent getName] beside [[$best getInst] getName]"
+    incr index
   }
 }
 

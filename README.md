@@ -75,9 +75,23 @@ as signed off.
 
 ## Open items
 
-- Clock trees, routing, GDS and the full sign-off runs of both levels.
-- The cell count is 86,183 against about 53,000. `ENGINES` stays at 8
-  because the throughput goal needs 88 channels (see
-  [runs/cell-count.rst](runs/cell-count.rst)).
-- The top misses setup by 3.6 ps after placement in the tone tracker's
-  CORDIC step.
+- The top level is placed and has a clock tree, but is not routed. Its tree
+  reaches 386 ps at the slow corner against the 350 ps limit (skew 58.4 ps
+  passes), and hold repair with global-route parasitics stalls at -115.6 ps
+  on the state ports' capture of the engines' `xfer_data`
+  ([runs/top-clock-tree.rst](runs/top-clock-tree.rst)).
+- `make signoff` from a clean checkout has not been run to a verdict at the
+  top; the engine's own `signoff` run passes (run engine-8).
+- The placed cell count is 88,139 against about 53,000. `ENGINES` stays at 8
+  because the specification's throughput goal needs 88 channels
+  ([runs/cell-count.rst](runs/cell-count.rst)).
+- RTL freeze is not declared yet, and the die outline is not fixed. The
+  first placements give a die of 259.07 x 208.12 um.
+- Mutants that survive and change nothing a legal stimulus can show at the
+  ports: engine 93, 94, 102 and 103 (the correction multiply restarting, and
+  a wait line's reset), top 1, 8, 26, 29, 92 and 108 (a reset value that the
+  next cycle overwrites, history phase bits that no output reads, and a full
+  flag that the 10-sample alignment window never lets rise). Both levels
+  still pass the mutant bars.
+- Flat timing across the hierarchy, the Gray pointer report and the clock
+  report have run on placed databases with estimated wires only.
