@@ -261,9 +261,12 @@ Clock budgets
 ~~~~~~~~~~~~~
 
 Every clock has at most 350 ps of insertion delay and 80 ps of skew, counted
-at every register and SRAM clock pin at both levels. The engine's own tree is
-about 70 ps deep, so the top tree must deliver the engines' clock pins about
-70 ps before its own registers. The SRAMs' clock pins are joined to the
+at every register and SRAM clock pin at both levels. The engine's own tree
+came out at 91 to 110 ps from its pin at the slow corner and 57 to 72 ps at
+the fast corner (run engine-8), against the 70 ps first planned, so the top
+tree must deliver the engines' clock pins about that much before its own
+registers. That leaves the top about 240 ps at the slow corner to reach the
+engine pins from the ``core_clk`` pin beside the keep-out. The SRAMs' clock pins are joined to the
 register tree after the tree is built, so that they are clocked with the
 registers around them.
 

@@ -152,6 +152,17 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 30,851 and tree
      - 53.6%
      - :doc:`top-clock-tree`
+   * - top-7
+     - aldeburgh_corr
+     - clock tree
+     - +0.1
+     - 0
+     - repaired (ideal wires)
+     - not run
+     - not run
+     - 30,851 and tree
+     - 53.6%
+     - :doc:`top-clock-tree`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the eight
 engine outlines over the core, as the plan defines it.

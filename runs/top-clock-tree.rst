@@ -52,3 +52,34 @@ global route had no overflow (17.8% of resources), but with global-route
 parasitics hold repair stalled at -115.6 ps on 900 endpoints, the worst at
 ``u_chan_mgr.g_port[1].u_state_port.xfer_beat`` fed by the engines'
 ``xfer_data``, so the run was stopped before detailed routing.
+
+Top-7 also removed the tree builder's two roots (the register root only
+drove the H-tree root 1 um away), ran the trunk (a ``BUFx24`` every 80 um,
+three over 232 um) straight to their loads, and put one more ``BUFx24``
+ahead of the two macro branches, so that the engines no longer run ahead of
+the registers. Clock arrival with global-route parasitics (min, median and
+max, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - Engine pins
+     - Memories
+   * - Slow
+     - 340, 366, 415
+     - 277, 287, 299
+     - 342, 379, 385
+   * - Fast
+     - 252, 274, 318
+     - 211, 225, 228
+     - 252, 283, 290
+
+With the engines' own tree added, their registers land inside the top's band
+at both corners. Skew over all sinks is about 75 ps at the slow corner and
+66 ps at the fast corner, but insertion is 415 ps at the slow corner, over
+the 350 ps limit. The trunk alone costs about 120 ps, because the clock pin
+sits at the southwest corner and the farthest sinks are about 330 um away.
+Top-7 was not routed in this session.
+

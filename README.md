@@ -14,28 +14,27 @@ AXI4-Streams, and a register ring carries the configuration.
 ![Top level after placement (run top-3)](runs/aldeburgh_corr_place.png)
 
 The design is not signed off. The engine partition is routed to GDS and
-passes every `signoff` check but the record of its figures (run engine-7);
-the top is placed at 0.833 ns, and its clock tree, routing and sign-off are
-the next work.
+gives `SIGNOFF PASS` (run engine-8); the top is placed at 0.833 ns and has
+a first clock tree, and its routing and sign-off are the next work.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 0.833 ns | engine +51.3 ps (signoff, extracted); top -0.8 ps after placement (ideal clocks) | engine-7, top-5 |
-| Hold at SS, TT and FF | met | engine +5.0 ps worst (FF, signoff); top not run | engine-7 |
+| Core clock, setup at SS with 5% OCV | 0.833 ns | engine +46.3 ps (signoff, extracted); top -0.8 ps after placement (ideal clocks) | engine-8, top-5 |
+| Hold at SS, TT and FF | met | engine +17.7 ps worst (FF, signoff); top not run | engine-8 |
 | Channels per 12,288-cycle block | 88 or more | 88 | bench `workload` |
 | Correction latency | 90 cycles or less | 75 | bench `workload` |
 | Epoch exit spread across lanes | 0 cycles | 0 | bench `workload` |
 | Reset sweep (20 runs, random lane phases and skews up to 8 samples) | all hold | 20 of 20 | bench `reset_sweep` |
-| Cells as placed | about 53,000 | 88,139 (8 x 7,161 + 30,851) | engine-7, top-5 |
+| Cells as placed | about 53,000 | 88,139 (8 x 7,161 + 30,851) | engine-8, top-5 |
 | Starting utilization | 53%, 1.25:1 | 53.6%, core 254.72 x 203.58 um | top-5 |
 | PLL keep-out | 20 x 20 um, all layers | empty of cells, pins and supply | top-5 |
-| SLVT share | 28% or less | engine 13.9%, top 2.7% | engine-7, top-5 |
-| Insertion delay, skew | 350 ps, 80 ps | engine alone 116 ps, 9.0 ps (signoff); across levels not run | engine-7 |
+| SLVT share | 28% or less | engine 13.9%, top 2.7% (placed) | engine-5, top-5 |
+| Insertion delay, skew | 350 ps, 80 ps | engine alone 116.7 ps, 10.0 ps (signoff); across both levels 415 ps and about 75 ps at SS (global-route estimate) | engine-8, top-7 |
 | Gray pointer skew, delay | 200 ps, 700 ps | 69.9 ps, 175.6 ps (placed, estimated wires) | top-3 |
-| Static IR drop | 0.5% engine, 1.5% top | engine 0.26%; top not run | engine-7 |
-| Engine DRC, LVS | clean | 0 violations, LVS pass | engine-7 |
+| Static IR drop | 0.5% engine, 1.5% top | engine 0.26%; top not run | engine-8 |
+| Engine DRC, LVS | clean | 0 violations, LVS pass | engine-8 |
 
 The engine's placed count (7,161) is taken before its clock tree and hold
 buffers, as the plan defines the count. Run records are in
@@ -76,8 +75,8 @@ as signed off.
 ## Open items
 
 - The top level is placed and has a clock tree, but is not routed. Its tree
-  reaches 386 ps at the slow corner against the 350 ps limit (skew 58.4 ps
-  passes), and hold repair with global-route parasitics stalls at -115.6 ps
+  reaches 415 ps at the slow corner against the 350 ps limit (skew about
+  75 ps), and hold repair with global-route parasitics stalls at -115.6 ps
   on the state ports' capture of the engines' `xfer_data`
   ([runs/top-clock-tree.rst](runs/top-clock-tree.rst)).
 - `make signoff` from a clean checkout has not been run to a verdict at the
