@@ -127,8 +127,9 @@ against the requirements, done the same way.
      - After core reset every used entry is cleared before increments or
        blocks are accepted. A channel starts from a defined word 0 when it is
        enabled and not yet active.
-     - every bench run starts from random memory contents; four-state
-       simulation (0 of 176 used entries unknown after reset); ``records``
+     - four-state simulation, which starts every memory unknown (0 of 176
+       used entries unknown after reset); ``records``; sign-off's gate-level
+       runs from random memory contents once the top is routed
    * - 15
      - Gating ``incr_axis_tready`` and ``dump_axis_tvalid`` with an
        asynchronous reset at the pin can change them just before the
