@@ -81,5 +81,11 @@ at both corners. Skew over all sinks is about 75 ps at the slow corner and
 66 ps at the fast corner, but insertion is 415 ps at the slow corner, over
 the 350 ps limit. The trunk alone costs about 120 ps, because the clock pin
 sits at the southwest corner and the farthest sinks are about 330 um away.
-Top-7 was not routed in this session.
+Top-7's global route had no overflow (17.6% of resources). With
+global-route parasitics setup missed by 71.0 ps on 219 endpoints and was
+repaired to +0.93 ps. The hold repair then stalled at -2.1 ps on one scan
+input (``u_tone_tracker.cordic_select[2]/SI``), adding one buffer a pass for
+over 600 passes, because neither pass limit stops it. The global-route hook
+now repairs setup first and caps the hold repair's buffers at 1% of the
+instances. Top-7 was not detailed-routed in this session.
 

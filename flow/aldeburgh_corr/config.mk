@@ -53,3 +53,6 @@ export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 40
 export CLOCK_TRUNK = core_clk 80 1
 export PRE_CTS_TCL = $(STEPS)/memory_clocks.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(STEPS)/grt_repair.tcl
