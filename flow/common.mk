@@ -16,6 +16,7 @@ export VERILOG_FILES ?= $(filter-out $(ROOT)/rtl/models/%,$(wildcard $(addprefix
 # file under a name of its own.
 export SDC_FILE ?= $(ROOT)/constraints/$(DESIGN_NAME)_func.sdc
 export FLOW_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(ROOT)/constraints/$(DESIGN_NAME)_shift.sdc
 
 # Synthesis
 # The stock adder map and ABC's first pass give slow carry chains on ASAP7,

@@ -42,6 +42,12 @@ export KEEPOUT_SIZE = 20
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Routed wires came out longer than global routing's. With no margin 53 pins
+# ended up to 26% over the slew limit, and with 20% still 18 pins 5% over at
+# the fast corner, so repair_design keeps 30%.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export SCAN_CHAINS = core_clk core_clk core_clk core_clk lane0_rclk lane1_rclk lane2_rclk ring_clk
 
 # Clock tree
@@ -50,9 +56,13 @@ export SCAN_CHAINS = core_clk core_clk core_clk core_clk lane0_rclk lane1_rclk l
 # with one more stage ahead of the engines.
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 40
-export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_DIAMETER = 30
 export CLOCK_TRUNK = core_clk 80 1
 export PRE_CTS_TCL = $(STEPS)/memory_clocks.tcl
+
+# Hold read about 8 ps worse after routing than at global route, so the top
+# repairs to 15 ps.
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(STEPS)/grt_repair.tcl

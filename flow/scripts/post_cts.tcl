@@ -111,20 +111,26 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
 }
 
 # Memories onto the register tree
-# Each memory gets a buffer of its own beside its clock pins, fed from the net
-# that feeds the nearest register leaf, so that it is clocked with the
-# registers around it.
+# Each memory gets a buffer of its own, fed from the net that feeds the
+# nearest register leaf, so that it is clocked with the registers around it.
+# The buffer stands beside that leaf's buffer and not at the memory's pins,
+# because the rows along the bank row are fed poorly (1.7% drop there).
+# The tree builder also leaves a few registers on a branch net, up to 100 um
+# from its buffer (157 ps of clock slew at sign-off), so those move to their
+# nearest leaf first.
 if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
   set block [ord::get_db_block]
   set cell [lindex $::env(CTS_BUF_LIST) end]
   set leaves [dict create]
+  set strays {}
   foreach root [lsort -unique [lmap entry $::memory_clock_pins { lindex $entry 2 }]] {
     set queue [list [$block findNet $root]]
     set found {}
     while {[llength $queue] > 0} {
       set net [lindex $queue 0]
       set queue [lrange $queue 1 end]
-      set registers 0
+      set registers {}
+      set buffers 0
       foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} {
           continue
@@ -132,8 +138,9 @@ if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] || [string match DFF* $master]} {
-          incr registers
+          lappend registers $iterm
         } elseif {[string match BUF* $master]} {
+          incr buffers
           foreach output [$inst getITerms] {
             if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
               lappend queue [$output getNet]
@@ -141,11 +148,37 @@ if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
           }
         }
       }
-      if {$registers > 0 && [$net getName] ne $root} {
+      if {[llength $registers] > 0 && $buffers == 0 && [$net getName] ne $root} {
         lappend found $net
+      } elseif {[llength $registers] > 0} {
+        lappend strays {*}$registers
       }
     }
     dict set leaves $root $found
+    foreach iterm $strays {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set best NULL
+      set best_distance 0
+      foreach net $found {
+        foreach driver [$net getITerms] {
+          if {[$driver getIoType] ne "OUTPUT"} {
+            continue
+          }
+          lassign [[$driver getInst] getLocation] x y
+          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best ne "NULL"} {
+        $iterm disconnect
+        $iterm connect $best
+        utl::info FLW 945 "[[$iterm getInst] getName] moved onto [$best getName]"
+      }
+    }
+    set strays {}
   }
 
   set pins_of [dict create]
@@ -185,8 +218,9 @@ if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
       lappend load_pins [get_pins $inst_name/$pin_name]
     }
     set dbu [$block getDbUnitsPerMicron]
+    lassign [[$best getInst] getLocation] leaf_x leaf_y
     insert_buffer -net [$parent getName] -load_pins $load_pins -buffer_cell $cell \
-      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
       -buffer_name memory_clock_$index -net_name memory_clock_$index
     utl::info FLW 942 "$inst_name ($pin_names) on [$parent getName] beside [[$best getInst] getName]"
     incr index

@@ -46,14 +46,15 @@ proc clock_domain { inst } {
 }
 
 # A flop fed from a port or from another domain may be a synchronizer's first
-# stage, which must never end a chain.
+# stage, which must never end a chain. The source flop's QN reaches it through
+# the inverter of the scan flop mapping, so inverters are passed like buffers.
 proc ends_badly { inst domain domains } {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 0
   }
   lassign [driver_of $net] kind source
-  while {$kind eq "inst" && [string match BUF* [[$source getMaster] getName]]} {
+  while {$kind eq "inst" && [regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
     lassign [driver_of [[$source findITerm A] getNet]] kind source
   }
   if {$kind eq "port"} {
