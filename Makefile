@@ -1,7 +1,10 @@
 # Physical design of both levels on OpenROAD-flow-scripts
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+# Runs repeat exactly only at the thread count they were made with, so each
+# level keeps its own: the signed-off engine was built on 5, the top on 8.
+ENGINE_CORES ?= 5
+TOP_CORES ?= 8
 BUILD := $(CURDIR)/build
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -10,19 +13,15 @@ SHELL := /bin/bash
 # here. It leaves SDFH free, so that the resizer can size the scan flops.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-ENGINE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/corr_engine/config.mk WORK_HOME=$(BUILD)/corr_engine
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/aldeburgh_corr/config.mk WORK_HOME=$(BUILD)/aldeburgh_corr \
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DONT_USE_CELLS='$(DONT_USE)'
+ENGINE = $(ORFS) NUM_CORES=$(ENGINE_CORES) DESIGN_CONFIG=$(CURDIR)/flow/corr_engine/config.mk WORK_HOME=$(BUILD)/corr_engine
+TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/aldeburgh_corr/config.mk WORK_HOME=$(BUILD)/aldeburgh_corr \
   ENGINE_VIEWS=$(VIEWS)
 
 ENGINE_RESULTS = $(BUILD)/corr_engine/results/asap7/corr_engine/base
 TOP_RESULTS = $(BUILD)/aldeburgh_corr/results/asap7/aldeburgh_corr/base
 VIEWS = $(BUILD)/corr_engine/views
 ABSTRACT_SOURCE ?= 6_final
-
-# The project's own checks, each an executable run from the root without
-# arguments once both sign-off runs are done
-OWN_CHECKS ?=
 
 # Layout picture of a stage, from the DEF that the stage report writes. It is
 # cut to 64 colours, which keeps a routed picture near 120 kB.
@@ -95,6 +94,12 @@ place-top: synth-top
 
 cts-top: place-top
 	$(TOP) cts 2>&1 | tee $(BUILD)/aldeburgh_corr/cts.log
+	$(MAKE) $(TOP_RESULTS)/4_cts.shift
+
+# Hold in scan shift mode, once for each new tree
+$(TOP_RESULTS)/4_cts.shift: $(TOP_RESULTS)/4_1_cts.odb
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	touch $@
 
 route-top: cts-top
 	$(TOP) route finish 2>&1 | tee $(BUILD)/aldeburgh_corr/route.log
@@ -106,7 +111,9 @@ report-top:
 	$(call picture,aldeburgh_corr)
 
 # Sign-off
-# Every run goes ahead when an earlier one fails, and the target fails at the end.
+# Each level is built to GDS first. Every run goes ahead when an earlier one
+# fails, and the target fails at the end. The own checks read sign-off's
+# extracted parasitics, so they come last.
 signoff:
 	$(MAKE) route-engine
 	$(MAKE) $(VIEWS)/corr_engine_fast.lib
@@ -114,5 +121,5 @@ signoff:
 	status=0; \
 	signoff run signoff/corr_engine.toml || status=1; \
 	signoff run signoff/aldeburgh_corr.toml || status=1; \
-	for check in $(OWN_CHECKS); do $$check || status=1; done; \
+	bash scripts/own_checks.sh || status=1; \
 	exit $$status

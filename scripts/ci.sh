@@ -5,37 +5,13 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-NUM_CORES=${NUM_CORES:-10}
 out=build/ci
 engine_results=build/corr_engine/results/asap7/corr_engine/base
 top_results=build/aldeburgh_corr/results/asap7/aldeburgh_corr/base
 
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-
-# Each check writes its own log, and one that can't run fails like one that finds a fault
-check() {
-  local name=$1
-  shift
-  if "$@" >"$out/$name.log" 2>&1; then
-    echo "PASS $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name ($out/$name.log)"
-    tail -n 15 "$out/$name.log" | sed 's/^/    /'
-    failed=$((failed + 1))
-  fi
-}
-
-# A log must exist and hold none of the patterns
-clean_log() {
-  local log=$1
-  local patterns=$2
-  [[ -s $log ]] || { echo "$log is missing or empty"; return 1; }
-  ! grep -E "$patterns" "$log"
-}
+source scripts/checks.sh
 
 # Sign-off on the sources
 signoff_checks=lock,design,bench,coverage,mutants
@@ -53,7 +29,7 @@ sources() {
 }
 
 # Engine through placement
-check engine_place make place-engine NUM_CORES="$NUM_CORES" FLOW_HOME="$FLOW_HOME"
+check engine_place make place-engine FLOW_HOME="$FLOW_HOME"
 
 # Constraints and legality of the placed engine, read afresh from the committed SDC
 cat >"$out/placed.tcl" <<'EOF'
@@ -94,7 +70,7 @@ flow_logs() {
 check engine_flow_logs flow_logs
 
 # Top synthesis, which needs the engine's abstract
-check top_synth make synth-top NUM_CORES="$NUM_CORES" FLOW_HOME="$FLOW_HOME"
+check top_synth make synth-top FLOW_HOME="$FLOW_HOME"
 
 # The top's SDC, read once on the synthesized netlist
 top_sdc() {
