@@ -81,9 +81,11 @@ scheme = "qualified"
 from = ["u_ring_node.u_config.holding*", "u_ring_node.u_status.holding*"]
 reason = "holding registers stay still from request to acknowledge and are taken only on the synchronized request"
 
+# The shift SDC times the lane resets as inputs of their own lane clocks, so
+# only the core and ring resets still cross in shift mode.
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "ring_rst_n"]
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in shift each reset port drives its domain directly and the tester holds it"
 

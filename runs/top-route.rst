@@ -1,0 +1,107 @@
+Top routing and first sign-off runs
+===================================
+
+Top-7 routed
+------------
+
+Top-7's global-route database (no overflow, setup +0.93 ps with global-route
+parasitics, 448 hold buffers and one delay buffer before
+``u_tone_tracker.cordic_select[2]/SI``) was detail-routed on 8 threads. The
+router started from 11,506 violations and reached 0 in five passes. The final
+database has 35,053 cells and the GDS merges the engine's own GDS.
+
+We ran sign-off without ``function`` and ``drc``
+(``--only logic,layout,timing,lvs,project``). It failed, with 17 checks
+passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - Setup slack, func (ps)
+     - +16.1
+     - +109.9
+     - +146.4
+   * - Hold slack, func (ps)
+     - +21.2
+     - +11.8
+     - +3.2
+   * - Hold slack, shift (ps)
+     - -58.6
+     -
+     - -59.6
+   * - Mean ``core_clk`` arrival (ps)
+     - 329.9
+     - 273.9
+     - 246.0
+
+The failures and their causes:
+
+* Shift-mode hold, ``core_rst_n`` to ``u_core_reset.stage1/D`` (-59.6 ps). The
+  functional SDC releases this check, so the flow never repaired it.
+* Crossings. Chain 14 ended on ``u_lane_rx_2.u_open_sync.stage1``. The
+  stitcher looked through buffers for a foreign-domain driver, but the mapped
+  scan flop drives its D through an inverter.
+* Slew on 53 pins at the slow corner, worst 404 ps against 320 ps, because
+  routed wires came out longer than global routing's.
+* Clock slew 71.2 ps at the typical corner (limit 60 ps) on
+  ``u_chan_mgr.g_port[0].u_state_port.xfer_beat[56]/CLK``.
+* IR drop 1.63% on VDD and 1.74% on VSS (limit 1.5%), worst at the memory
+  clock buffers in the top row above the bank row.
+
+Top-8
+-----
+
+Top-8 restarted at global placement with four fixes. The stitcher passes
+inverters as well as buffers, a shift-mode hold repair runs once after each
+tree, ``repair_design`` keeps 20% slew and capacitance margins, leaf clusters
+are at most 30 um across, and each memory's clock buffer stands beside its
+leaf's buffer instead of at the memory's pins.
+
+Placement repaired setup from -22.1 to -1.6 ps. After the tree setup was
++0.2 ps and hold took 4,183 buffers. The shift-mode repair took 28 endpoints
+from -58.3 to +10.0 ps with 36 buffers. Global route had no overflow, and the
+router reached 0 violations. Sign-off without ``function`` and ``drc`` failed
+with 18 checks passing, IR drop now among them (1.43%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top-7
+     - Top-8
+   * - Setup, SS (ps)
+     - +16.1
+     - +4.1
+   * - Hold, FF (ps)
+     - +3.2
+     - -3.9 on 19 scan inputs
+   * - Hold, shift (ps)
+     - -59.6
+     - met
+   * - Slew misses
+     - 53 pins
+     - 4 at SS, 18 at FF (worst 335.4 ps)
+   * - Clock slew (ps)
+     - 71.2
+     - 157.1 on 8 pins
+   * - IR drop
+     - 1.74%
+     - 1.43%
+   * - Skew (ps)
+     - 79.7
+     - 83.6
+
+The worst hold path is ``u_tone_tracker.group_scale[11]/QN`` to
+``u_ring_node.u_config.cfg_data[124]/SI``. The clock slew comes from two
+registers that the tree builder left on H-tree branch nets
+(``xfer_beat[57]`` on ``clknet_4_8_0_core_clk_regs``, 100 um from its
+buffer). Only the shift-mode crossing entry for the lane resets still failed
+in ``crossings``, as a configuration fault.
+
+Top-9 starts at the clock tree. The tree script moves registers left on a
+branch net onto their nearest leaf, the hold margin is 15 ps, the hold repair
+at global route may add 2% of the instances, and ``SLEW_MARGIN`` is 30.
