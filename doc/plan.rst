@@ -285,6 +285,12 @@ utilization as the top sees it: its own cells, the 20 SRAMs and the eight
 engine outlines over the core. The first placement (run top-3) gave a core of
 253.37 x 202.50 um at 53.4%.
 
+The outline was fixed at RTL freeze from the frozen netlist (run top-5). The
+die is 259.066 x 208.117 um (53,916.9 um2, 1.245:1) and the core inside its
+2.16 um margin is 254.718 x 203.580 um (1.251:1), at 53.6% starting
+utilization. The die area is the figure that joins the limits as
+``die_area_um2``.
+
 .. list-table::
    :header-rows: 1
 
@@ -371,3 +377,13 @@ domain.
 
 ``SDFHx1`` has only a QN output, so a chain inverts at every flop. No chain
 ends on a synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL was frozen with the tone tracker's retiming, the last change under
+``rtl/``, once both levels had been routed and no report or failing test
+asked for another. Coverage stands at the requirement from here on and runs in
+CI. A later RTL change needs a reason from a report, a review or a failing
+test, cited in its commit.
+

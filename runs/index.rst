@@ -163,6 +163,28 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 30,851 and tree
      - 53.6%
      - :doc:`top-clock-tree`
+   * - top-7 routed
+     - aldeburgh_corr
+     - GDS, partial sign-off
+     - +16.1
+     - 0
+     - -59.6 (shift, FF)
+     - none
+     - 0 (router), deck not run
+     - 35,053 with tree and hold
+     - 54.4%
+     - :doc:`top-route`
+   * - top-8
+     - aldeburgh_corr
+     - GDS, partial sign-off
+     - +4.1
+     - 0
+     - -3.9 (FF)
+     - none
+     - 0 (router), deck not run
+     - 36,360 with tree and hold
+     - 55.3%
+     - :doc:`top-route`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the eight
 engine outlines over the core, as the plan defines it.
