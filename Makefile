@@ -20,6 +20,8 @@ TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/aldeburgh_corr
 
 ENGINE_RESULTS = $(BUILD)/corr_engine/results/asap7/corr_engine/base
 TOP_RESULTS = $(BUILD)/aldeburgh_corr/results/asap7/aldeburgh_corr/base
+TOP_ECO_RESULTS = $(BUILD)/aldeburgh_corr/results/asap7/aldeburgh_corr/eco
+VARIANT ?= base
 VIEWS = $(BUILD)/corr_engine/views
 ABSTRACT_SOURCE ?= 6_final
 
@@ -27,8 +29,8 @@ ABSTRACT_SOURCE ?= 6_final
 # cut to 64 colours, which keeps a routed picture near 120 kB.
 define picture
 mkdir -p $(BUILD)/pictures
-klayout -b -r flow/scripts/layout_png.py -rd design=$(BUILD)/$(1)/objects/asap7/$(1)/base/$(STAGE).def \
-  -rd lefs=$(BUILD)/$(1)/objects/asap7/$(1)/base/$(STAGE).lefs \
+klayout -b -r flow/scripts/layout_png.py -rd design=$(BUILD)/$(1)/objects/asap7/$(1)/$(VARIANT)/$(STAGE).def \
+  -rd lefs=$(BUILD)/$(1)/objects/asap7/$(1)/$(VARIANT)/$(STAGE).lefs \
   -rd png=$(BUILD)/pictures/$(1)_$(STAGE).png
 if command -v convert >/dev/null; then \
   convert $(BUILD)/pictures/$(1)_$(STAGE).png -colors 64 PNG8:$(BUILD)/pictures/$(1)_$(STAGE).png; \
@@ -38,7 +40,7 @@ fi
 endef
 
 .PHONY: all ci signoff synth-engine place-engine abstract-engine synth-top place-top \
-        cts-engine route-engine cts-top route-top report-engine report-top
+        cts-engine route-engine cts-top route-top eco-top report-engine report-top
 
 all: route-top
 
@@ -105,8 +107,18 @@ route-top: cts-top
 	$(TOP) route finish 2>&1 | tee $(BUILD)/aldeburgh_corr/route.log
 	$(MAKE) report-top STAGE=6_final
 
+# ECO on the routed top, a variant of its own
+eco-top: route-top
+	$(MAKE) $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_func ECO_PASS=func
+	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_2_eco_shift ECO_PASS=shift
+	$(TOP) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) report-top STAGE=6_final VARIANT=eco
+
 report-top:
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
+	$(TOP) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
 	  REPORT_STAGE=$(STAGE) CORNERS=slow
 	$(call picture,aldeburgh_corr)
 
@@ -117,7 +129,7 @@ report-top:
 signoff:
 	$(MAKE) route-engine
 	$(MAKE) $(VIEWS)/corr_engine_fast.lib
-	$(MAKE) route-top
+	$(MAKE) eco-top
 	status=0; \
 	signoff run signoff/corr_engine.toml || status=1; \
 	signoff run signoff/aldeburgh_corr.toml || status=1; \

@@ -105,3 +105,62 @@ in ``crossings``, as a configuration fault.
 Top-9 starts at the clock tree. The tree script moves registers left on a
 branch net onto their nearest leaf, the hold margin is 15 ps, the hold repair
 at global route may add 2% of the instances, and ``SLEW_MARGIN`` is 30.
+
+Top-9
+-----
+
+Top-9 restarted at the tree with the changes above. The tree script moved
+three stray registers onto leaves, and the shift-mode repair took 23
+endpoints from -57.8 to +15.0 ps. Global route had no overflow (17.9%), with
+setup at +0.1 ps and 882 hold buffers to reach 15 ps. The router went from
+11,559 violations to 0, and the final database holds 39,108 cells.
+
+We ran sign-off in full (build/signoff/aldeburgh_corr). It failed on three
+checks, with 27 passing, ``drc`` (0 violations beyond the stock classes),
+``gatesim`` (24 items), ``bench``, ``coverage`` and ``mutants`` among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top-8
+     - Top-9
+   * - Setup, SS (ps)
+     - +4.1
+     - +8.8
+   * - Hold, FF (ps)
+     - -3.9
+     - +4.0
+   * - Slew misses
+     - 4 at SS, 18 at FF
+     - 50 (worst 385.5 ps at FF)
+   * - Clock slew at TT (ps)
+     - 157.1 on 8 pins
+     - 63.5 on 10 pins
+   * - Mean ``core_clk`` latency, SS (ps)
+     - 328.8
+     - 326.7
+   * - Skew (ps)
+     - 83.6
+     - 67.3
+   * - IR drop
+     - 1.43%
+     - 1.43%
+   * - Power at TT (mW)
+     - 216.6
+     - 216.7
+
+The failures:
+
+* ``electrical``: 50 pins over the 320 ps slew limit. The worst are the C
+  inputs of 96 cells on ``net16428``, which one ``BUFx16f`` wire buffer from
+  the global-route repair drives. Routed, the net is longer than its
+  estimate.
+* ``clocks``: clock slew 63.5 ps at the typical corner (limit 60 ps) on
+  ``u_chan_mgr.g_port[3].u_state_port.chain[0][159]/CLK``, 10 pins in all.
+  Their leaves carry 40 registers on a ``BUFx24``, the largest buffer.
+* ``record``: runs/signoff.csv had no row for the top yet.
+
+Both physical misses are left to an ECO on the routed database, which
+repairs slew and hold on the database's own extraction and splits a leaf that
+reads over 45 ps of clock slew at the slow corner.

@@ -66,3 +66,10 @@ export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(STEPS)/grt_repair.tcl
+
+# ECO
+# The routed database is repaired on its own extraction. Hold is taken to
+# 5 ps, and a register leaf over 45 ps of clock slew at the slow corner is
+# split, since the typical corner reads a few ps more at sign-off.
+export ECO_HOLD_MARGIN = 5
+export ECO_CLOCK_SLEW = 45
