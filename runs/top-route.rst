@@ -164,3 +164,95 @@ The failures:
 Both physical misses are left to an ECO on the routed database, which
 repairs slew and hold on the database's own extraction and splits a leaf that
 reads over 45 ps of clock slew at the slow corner.
+
+Top-10: ``make signoff`` from a clean checkout
+----------------------------------------------
+
+We cloned the repository at the commit that added ``make signoff`` into an
+empty folder, with an empty build folder, and ran ``make signoff`` once. It
+built the engine on 5 threads and the top on 8, ran both sign-off runs and
+then the project's own checks, and ended with a verdict at every level. It
+took 2 h 55 min.
+
+The engine came out as engine-8 did. Its three timing views equal engine-8's
+byte for byte, and sign-off's ``record`` check matched all 14 figures of
+runs/signoff.csv. The engine gives ``SIGNOFF PASS``.
+
+The top was built with the top-9 settings from synthesis on, so its
+placement is new (``SLEW_MARGIN`` 30 from the start). Global route had no
+overflow and the router reached 0 violations. Sign-off failed on three
+checks, with 26 passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top-9
+     - Top-10
+   * - Setup, SS (ps)
+     - +8.8
+     - +11.5
+   * - Hold, func FF (ps)
+     - +4.0
+     - +3.0
+   * - Hold, shift FF (ps)
+     - +4.0
+     - -0.5
+   * - Slew misses
+     - 50
+     - 0
+   * - Clock slew at TT (ps)
+     - 63.5
+     - 59.7
+   * - Mean ``core_clk`` latency, SS (ps)
+     - 326.7
+     - 338.4
+   * - Skew (ps)
+     - 67.3
+     - 62.8
+   * - IR drop
+     - 1.43%
+     - 1.43%
+   * - Cells, routed
+     - 39,108
+     - 38,894
+
+The failures:
+
+* ``slack``: hold in shift mode at the fast corner, ``ring_rst_n`` to
+  ``u_ring_node.u_ring_reset.stage1/D``, -0.5 ps. The shift-mode repair after
+  the tree left it at +15 ps on placement estimates, and routing took the
+  rest.
+* ``crossings``: the shift-mode entry for the lane resets, which the commit
+  after this run's removed from the configuration (see top-8).
+* ``record``: no row for the top in runs/signoff.csv.
+
+The own checks passed four of six:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Four-state reset simulation
+     - 13 of 13
+   * - Scan shift, 17 chains
+     - 17 of 17
+   * - Clock insertion and skew
+     - insertion 381.4 ps at SS against 350 ps (at
+       ``u_ring_node.u_status.holding[55]``); skew and every other clock met
+   * - Flat timing
+     - setup -9.7 ps at SS in func, ``dump_axis_tready`` to
+       ``u_chan_mgr.u_stream_out.entry[0][59]``; hold met in both modes
+   * - Gray pointers
+     - 73 of 73
+   * - SLVT share
+     - 8.7% over all cells
+
+The flat setup miss is on an input port path, whose budget sdc.tcl takes
+from the mean clock arrival. Flat, that mean counts the 8,744 registers
+inside the engines, which arrive about 110 ps after their pins, so every
+input budget starts about 25 ps later than sign-off's own view of the top,
+which counts each engine once at its clock pin and reads +11.5 ps. The
+insertion miss is the trunk from the southwest clock pin (see top-7), which
+three trees have now missed.

@@ -11,30 +11,43 @@ that error removed from each carrier. A channel manager exchanges NCO
 increments and dump records with the baseband processor over two 64-bit
 AXI4-Streams, and a register ring carries the configuration.
 
-![Top level after placement (run top-3)](runs/aldeburgh_corr_place.png)
+![Top level after routing (run top-10)](runs/aldeburgh_corr_final.png)
 
-The design is not signed off. The engine partition is routed to GDS and
-gives `SIGNOFF PASS` (run engine-8); the top is placed at 0.833 ns and has
-a first clock tree, and its routing and sign-off are the next work.
+The design is not signed off. `make signoff` has run both levels from a
+clean checkout to GDS and to a verdict (run top-10). The engine partition
+gives `SIGNOFF PASS`, with its record matched. The top gives `SIGNOFF FAIL`
+on the items listed in `signoff/pending`, and two of the project's own
+checks miss their limits (clock insertion delay and flat setup on one input
+port). The RTL is frozen, and the die outline is fixed at
+259.066 x 208.117 um.
 
 ## Targets and results
 
+Figures come from sign-off (`signoff run`, extracted parasitics, 5% OCV)
+unless the row names one of the project's own scripts.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 0.833 ns | engine +46.3 ps (signoff, extracted); top -0.8 ps after placement (ideal clocks) | engine-8, top-5 |
-| Hold at SS, TT and FF | met | engine +17.7 ps worst (FF, signoff); top not run | engine-8 |
+| Core clock, setup at SS | 0.833 ns | engine +46.3 ps, top +11.5 ps | engine-8, top-10 |
+| Hold at SS, TT and FF, both modes | met | engine +17.7 ps (FF); top +3.0 ps (func, FF), -0.5 ps (shift, FF, `ring_rst_n`) | engine-8, top-10 |
+| Flat setup and hold, both levels linked (own script) | met | hold met in both modes; setup -14.7 ps at SS on `dump_axis_tready` | top-9 |
 | Channels per 12,288-cycle block | 88 or more | 88 | bench `workload` |
 | Correction latency | 90 cycles or less | 75 | bench `workload` |
 | Epoch exit spread across lanes | 0 cycles | 0 | bench `workload` |
-| Reset sweep (20 runs, random lane phases and skews up to 8 samples) | all hold | 20 of 20 | bench `reset_sweep` |
-| Cells as placed | about 53,000 | 88,139 (8 x 7,161 + 30,851) | engine-8, top-5 |
-| Starting utilization | 53%, 1.25:1 | 53.6%, core 254.72 x 203.58 um | top-5 |
-| PLL keep-out | 20 x 20 um, all layers | empty of cells, pins and supply | top-5 |
-| SLVT share | 28% or less | engine 13.9%, top 2.7% (placed) | engine-5, top-5 |
-| Insertion delay, skew | 350 ps, 80 ps | engine alone 116.7 ps, 10.0 ps (signoff); across both levels 415 ps and about 75 ps at SS (global-route estimate) | engine-8, top-7 |
-| Gray pointer skew, delay | 200 ps, 700 ps | 69.9 ps, 175.6 ps (placed, estimated wires) | top-3 |
-| Static IR drop | 0.5% engine, 1.5% top | engine 0.26%; top not run | engine-8 |
-| Engine DRC, LVS | clean | 0 violations, LVS pass | engine-8 |
+| Reset sweep (20 runs) | all hold | 20 of 20 | bench `reset_sweep` |
+| Coverage, lines and branches | 90% | top 98.4% and 97.3%; engine 100% and 100% | top-10, engine-8 |
+| Insertion delay across both levels (own script) | 350 ps | 373.5 ps at SS, 286.9 ps at FF | top-9 |
+| Skew across both levels (own script) | 80 ps | 67.3 ps at SS, 62.7 ps at FF | top-9 |
+| Clock slew at TT | 60 ps | 59.7 ps | top-10 |
+| Gray pointer skew and delay (own script) | 200 ps, 700 ps | all 73 items met | top-9 |
+| SLVT share (own script) | 28% | 8.7% over all cells | top-9 |
+| Static IR drop | 0.5% engine, 1.5% top | engine 0.26%, top 1.43% | engine-8, top-10 |
+| DRC, LVS | no class beyond a stock block's; clean | 0 and pass at both levels | engine-8, top-10 |
+| Scan shift, 17 chains (own script) | every chain shifts | 17 of 17 | top-9 |
+| Four-state reset simulation (own script) | no control output unknown | 13 of 13 | top-9 |
+| Cells as placed | about 53,000 | 88,139 before trees and hold (8 x 7,161 + 30,851); 107,940 routed | engine-8, top-5, top-9 |
+| Die outline | 1.25:1 at 53% | 259.066 x 208.117 um (53,916 um2), 53.6% starting utilization | top-5 |
+| Power at TT, workload | none | 216.8 mW (engines 8 x 5.73 mW) | top-10 |
 
 The engine's placed count (7,161) is taken before its clock tree and hold
 buffers, as the plan defines the count. Run records are in
