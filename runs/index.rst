@@ -185,6 +185,39 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 36,360 with tree and hold
      - 55.3%
      - :doc:`top-route`
+   * - top-9
+     - aldeburgh_corr
+     - GDS, sign-off
+     - +8.8
+     - 0
+     - +4.0 (FF)
+     - none
+     - 0
+     - 39,108 with tree and hold
+     - 55.7%
+     - :doc:`top-route`
+   * - engine-8 rebuilt
+     - corr_engine
+     - GDS, sign-off (``make signoff``)
+     - +46.3
+     - 0
+     - +17.7 (FF)
+     - none
+     - 0
+     - 8,604 with tree and hold
+     - 79.1%
+     - :doc:`top-route`
+   * - top-10
+     - aldeburgh_corr
+     - GDS, sign-off (``make signoff``)
+     - +11.5
+     - 0
+     - -0.5 (shift, FF)
+     - none
+     - 0
+     - 38,894 with tree and hold
+     - 55.7%
+     - :doc:`top-route`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the eight
 engine outlines over the core, as the plan defines it.

@@ -118,6 +118,25 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
 # The tree builder also leaves a few registers on a branch net, up to 100 um
 # from its buffer (157 ps of clock slew at sign-off), so those move to their
 # nearest leaf first.
+proc nearest_driver {nets x y} {
+  set best NULL
+  set best_distance 0
+  foreach net $nets {
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] ne "OUTPUT"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
   set block [ord::get_db_block]
   set cell [lindex $::env(CTS_BUF_LIST) end]
@@ -157,22 +176,9 @@ if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
     dict set leaves $root $found
     foreach iterm $strays {
       lassign [[$iterm getInst] getLocation] pin_x pin_y
-      set best NULL
-      set best_distance 0
-      foreach net $found {
-        foreach driver [$net getITerms] {
-          if {[$driver getIoType] ne "OUTPUT"} {
-            continue
-          }
-          lassign [[$driver getInst] getLocation] x y
-          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-          if {$best eq "NULL" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-          }
-        }
-      }
-      if {$best ne "NULL"} {
+      set driver [nearest_driver $found $pin_x $pin_y]
+      if {$driver ne "NULL"} {
+        set best [$driver getNet]
         $iterm disconnect
         $iterm connect $best
         utl::info FLW 945 "[[$iterm getInst] getName] moved onto [$best getName]"
@@ -193,21 +199,7 @@ if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
     set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best NULL
-    set best_distance 0
-    foreach net [dict get $leaves $root] {
-      foreach driver [$net getITerms] {
-        if {[$driver getIoType] ne "OUTPUT"} {
-          continue
-        }
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-          set best $driver
-          set best_distance $distance
-        }
-      }
-    }
+    set best [nearest_driver [dict get $leaves $root] $pin_x $pin_y]
     if {$best eq "NULL"} {
       utl::error FLW 941 "no register leaf of $root for $inst_name"
     }

@@ -82,28 +82,40 @@ as signed off.
 |---|---|
 | `make ci` | the landing checks (the test command CI runs) |
 | `make place-engine`, `make place-top` | each level through placement |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make route-engine`, `make route-top` | each level to GDS |
+| `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl`), whose result sign-off reads |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks (`scripts/own_checks.sh`, logs in `build/own/`) |
 | `python3 tests/gen_cases.py` | regenerates the cases under `tests/cases/` |
 
 ## Open items
 
-- The top level is placed and has a clock tree, but is not routed. Its tree
-  reaches 415 ps at the slow corner against the 350 ps limit (skew about
-  75 ps), and hold repair with global-route parasitics stalls at -115.6 ps
-  on the state ports' capture of the engines' `xfer_data`
-  ([runs/top-clock-tree.rst](runs/top-clock-tree.rst)).
-- `make signoff` from a clean checkout has not been run to a verdict at the
-  top; the engine's own `signoff` run passes (run engine-8).
+- Clock insertion delay. Across both levels `core_clk` reaches 381.4 ps at
+  the slow corner against 350 ps (run top-10, own clock report), with skew
+  met (62.8 ps). The clock pin sits beside the PLL keep-out in the southwest
+  corner, the farthest sinks lie about 330 um away, and the engines add
+  99 to 121 ps of their own. Three trees (top-5, top-7, top-9) with a
+  trunk of large buffers have missed it; the next step would be a routed
+  trunk to an H-tree root at the tile channel.
+- Flat setup on one input port. Flat timing reads -9.7 ps at the slow corner
+  on `dump_axis_tready` into `u_chan_mgr.u_stream_out.entry[0][59]` (run
+  top-10), where sign-off's top reads +11.5 ps. The port budgets come from
+  the mean clock arrival, which flat timing takes over the 8,744 engine
+  registers as well (about 110 ps after their pins), so every input budget
+  starts about 25 ps later. Register-to-register paths across the hierarchy
+  meet setup and hold in both modes.
 - The placed cell count is 88,139 against about 53,000. `ENGINES` stays at 8
   because the specification's throughput goal needs 88 channels
   ([runs/cell-count.rst](runs/cell-count.rst)).
-- RTL freeze is not declared yet, and the die outline is not fixed. The
-  first placements give a die of 259.07 x 208.12 um.
 - Mutants that survive and change nothing a legal stimulus can show at the
   ports: engine 93, 94, 102 and 103 (the correction multiply restarting, and
   a wait line's reset), top 1, 8, 26, 29, 92 and 108 (a reset value that the
   next cycle overwrites, history phase bits that no output reads, and a full
   flag that the 10-sample alignment window never lets rise). Both levels
   still pass the mutant bars.
-- Flat timing across the hierarchy, the Gray pointer report and the clock
-  report have run on placed databases with estimated wires only.
+
+## RTL freeze
+
+The RTL is frozen at the tone tracker's retiming, the last change under
+`rtl/`. The die outline is 259.066 x 208.117 um (53,916 um2), with the core
+at 254.718 x 203.580 um, 53.6% starting utilization as the plan defines it.
+A later RTL change needs a reason from a report, a review or a failing test.
