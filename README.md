@@ -30,22 +30,22 @@ unless the row names one of the project's own scripts.
 |---|---|---|---|
 | Core clock, setup at SS | 0.833 ns | engine +46.3 ps, top +11.5 ps | engine-8, top-10 |
 | Hold at SS, TT and FF, both modes | met | engine +17.7 ps (FF); top +3.0 ps (func, FF), -0.5 ps (shift, FF, `ring_rst_n`) | engine-8, top-10 |
-| Flat setup and hold, both levels linked (own script) | met | hold met in both modes; setup -14.7 ps at SS on `dump_axis_tready` | top-9 |
+| Flat setup and hold, both levels linked (own script) | met | hold +3.0 ps worst (FF, both modes); setup -9.7 ps at SS on `dump_axis_tready` | top-10 |
 | Channels per 12,288-cycle block | 88 or more | 88 | bench `workload` |
 | Correction latency | 90 cycles or less | 75 | bench `workload` |
 | Epoch exit spread across lanes | 0 cycles | 0 | bench `workload` |
 | Reset sweep (20 runs) | all hold | 20 of 20 | bench `reset_sweep` |
 | Coverage, lines and branches | 90% | top 98.4% and 97.3%; engine 100% and 100% | top-10, engine-8 |
-| Insertion delay across both levels (own script) | 350 ps | 373.5 ps at SS, 286.9 ps at FF | top-9 |
-| Skew across both levels (own script) | 80 ps | 67.3 ps at SS, 62.7 ps at FF | top-9 |
+| Insertion delay across both levels (own script) | 350 ps | 381.4 ps at SS, 294.4 ps at FF | top-10 |
+| Skew across both levels (own script) | 80 ps | 62.1 ps at SS, 59.8 ps at FF | top-10 |
 | Clock slew at TT | 60 ps | 59.7 ps | top-10 |
-| Gray pointer skew and delay (own script) | 200 ps, 700 ps | all 73 items met | top-9 |
-| SLVT share (own script) | 28% | 8.7% over all cells | top-9 |
+| Gray pointer skew and delay (own script) | 200 ps, 700 ps | all 73 items met | top-10 |
+| SLVT share (own script) | 28% | 8.7% over all cells (9,344 of 107,726) | top-10 |
 | Static IR drop | 0.5% engine, 1.5% top | engine 0.26%, top 1.43% | engine-8, top-10 |
 | DRC, LVS | no class beyond a stock block's; clean | 0 and pass at both levels | engine-8, top-10 |
-| Scan shift, 17 chains (own script) | every chain shifts | 17 of 17 | top-9 |
-| Four-state reset simulation (own script) | no control output unknown | 13 of 13 | top-9 |
-| Cells as placed | about 53,000 | 88,139 before trees and hold (8 x 7,161 + 30,851); 107,940 routed | engine-8, top-5, top-9 |
+| Scan shift, 17 chains (own script) | every chain shifts | 17 of 17 | top-10 |
+| Four-state reset simulation (own script) | no control output unknown | 13 of 13 | top-10 |
+| Cells as placed | about 53,000 | 88,139 before trees and hold (8 x 7,161 + 30,851); 107,726 routed | engine-8, top-5, top-10 |
 | Die outline | 1.25:1 at 53% | 259.066 x 208.117 um (53,916 um2), 53.6% starting utilization | top-5 |
 | Power at TT, workload | none | 216.8 mW (engines 8 x 5.73 mW) | top-10 |
 
@@ -91,11 +91,11 @@ as signed off.
 
 - Clock insertion delay. Across both levels `core_clk` reaches 381.4 ps at
   the slow corner against 350 ps (run top-10, own clock report), with skew
-  met (62.8 ps). The clock pin sits beside the PLL keep-out in the southwest
+  met (62.1 ps). The clock pin sits beside the PLL keep-out in the southwest
   corner, the farthest sinks lie about 330 um away, and the engines add
-  99 to 121 ps of their own. Three trees (top-5, top-7, top-9) with a
-  trunk of large buffers have missed it; the next step would be a routed
-  trunk to an H-tree root at the tile channel.
+  99 to 121 ps of their own. Every tree from top-5 to top-10 has missed
+  it, the last four with a trunk of large buffers from the pin. The next
+  step would be a routed trunk to an H-tree root at the tile channel.
 - Flat setup on one input port. Flat timing reads -9.7 ps at the slow corner
   on `dump_axis_tready` into `u_chan_mgr.u_stream_out.entry[0][59]` (run
   top-10), where sign-off's top reads +11.5 ps. The port budgets come from
@@ -103,6 +103,11 @@ as signed off.
   registers as well (about 110 ps after their pins), so every input budget
   starts about 25 ps later. Register-to-register paths across the hierarchy
   meet setup and hold in both modes.
+- Shift-mode hold at the fast corner misses by 0.5 ps on `ring_rst_n` into
+  `u_ring_node.u_ring_reset.stage1` (run top-10). The ECO stage
+  (`make eco-top`) repairs it, but its detailed routing stopped with
+  DRT-1231 (a pin without an access point beside a new cell), so sign-off
+  reads the routed database without the ECO.
 - The placed cell count is 88,139 against about 53,000. `ENGINES` stays at 8
   because the specification's throughput goal needs 88 channels
   ([runs/cell-count.rst](runs/cell-count.rst)).
