@@ -256,3 +256,28 @@ input budget starts about 25 ps later than sign-off's own view of the top,
 which counts each engine once at its clock pin and reads +11.5 ps. The
 insertion miss is the trunk from the southwest clock pin (see top-7), which
 three trees have now missed.
+
+ECO on top-10
+-------------
+
+The ECO stage (``make eco-top``, flow/scripts/eco.tcl) reads the routed
+database with its own extraction at both corners and runs in two sessions,
+because one session cannot hold both modes. The functional pass split one
+register leaf (``clknet_leaf_6``, 62.1 ps at SS on the flow's extraction),
+repaired slew (22 cells resized, 66 buffers) and hold to 5 ps (21 buffers),
+and left setup at +2.8 ps on estimates for the new nets. The shift pass took
+hold in scan shift from -2.9 to +5.1 ps with 10 buffers. Together they took
+the wires off 231 nets.
+
+Detailed routing started from 1,900 violations and reached 187 in its third
+pass, then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_bank_reader.captured\[8\]\[30\]$_DFF_P_/SI does not have access point
+
+The pin's net was not touched, but the cell sits beside new ones. The
+second attempt also takes the wires off every net of a cell within 2 um of
+a new or resized cell (23,962 nets), so that the router lays them again from
+their guides. ``make signoff`` signs off the routed database without the
+ECO until that attempt has routed clean.
