@@ -191,6 +191,48 @@ foreach net [$block getNets] {
 }
 utl::info FLW 972 "$touched nets routed again"
 
+# The router can find no access point on a pin beside a new or moved cell
+# (DRT-1231), even on a net that the edits left alone. The nets of every
+# cell within 2 um of a changed one are routed again as well.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {2 * $dbu}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict lappend buckets [list [expr {$x / $reach}] [expr {$y / $reach}]] $inst
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" ||
+      ([dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName])} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      set key [list [expr {$x / $reach + $i}] [expr {$y / $reach + $j}]]
+      if {![dict exists $buckets $key]} {
+        continue
+      }
+      foreach near [dict get $buckets $key] {
+        foreach iterm [$near getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+utl::info FLW 974 "$neighbours nets beside changed cells routed again"
+
 global_route -end_incremental
 report_state "$pass after"
 if {$pass eq "func"} {
