@@ -10,7 +10,7 @@ aldeburgh_corr,exceptions,44
 aldeburgh_corr,hold_slack_ns,-0.000542
 aldeburgh_corr,max_delays_ns,7.366
 aldeburgh_corr,period_ns,0.833
-aldeburgh_corr,power_mw,170.944
+aldeburgh_corr,power_mw,216.768
 aldeburgh_corr,setup_slack_ns,0.01151
 aldeburgh_corr,synth_cells,28712
 aldeburgh_corr,timed_endpoints,33502

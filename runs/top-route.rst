@@ -281,3 +281,16 @@ second attempt also takes the wires off every net of a cell within 2 um of
 a new or resized cell (23,962 nets), so that the router lays them again from
 their guides. ``make signoff`` signs off the routed database without the
 ECO until that attempt has routed clean.
+
+Top-10 sign-off again
+---------------------
+
+The second ``make`` call in the clean checkout (for the ECO) restreamed the
+engine's GDS, because the flow's GDS step hangs on a phony target, and the
+new file's hash no longer matched the engine's sign-off report, so the top's
+``levels`` check failed and the engines' power dropped out of the top's
+figure (170.9 mW). We ran the engine's sign-off again (``SIGNOFF PASS``) and
+then the top's with ``--record``. The top gives ``SIGNOFF OPEN``, with 27
+checks passing, ``crossings`` among them, and only the shift-mode hold miss
+open. Its figures are in runs/signoff.csv (power 216.8 mW at TT, engines
+included).

@@ -15,11 +15,12 @@ AXI4-Streams, and a register ring carries the configuration.
 
 The design is not signed off. `make signoff` has run both levels from a
 clean checkout to GDS and to a verdict (run top-10). The engine partition
-gives `SIGNOFF PASS`, with its record matched. The top gives `SIGNOFF FAIL`
-on the items listed in `signoff/pending`, and two of the project's own
-checks miss their limits (clock insertion delay and flat setup on one input
-port). The RTL is frozen, and the die outline is fixed at
-259.066 x 208.117 um.
+gives `SIGNOFF PASS`, with its record matched. Sign-off of the top, run again
+once its record row and the corrected crossing entry were in, gives
+`SIGNOFF OPEN`: 27 checks pass and the one open item, a 0.5 ps hold miss in
+scan shift, stands in `signoff/pending`. Two of the project's own checks
+miss their limits (clock insertion delay, and flat setup on one input port).
+The RTL is frozen, and the die outline is fixed at 259.066 x 208.117 um.
 
 ## Targets and results
 
