@@ -123,15 +123,13 @@ report-top:
 	$(call picture,aldeburgh_corr)
 
 # Sign-off
-# Each level is built to GDS first. The top is signed off on its routed
-# database, since the ECO stage stops in detailed routing on a pin without
-# an access point (DRT-1231). Every run goes ahead when an earlier one
-# fails, and the target fails at the end. The own checks read sign-off's
+# Each level is built to GDS first, the top through its ECO. Every run goes
+# ahead when an earlier one fails, and the target fails at the end. The own checks read sign-off's
 # extracted parasitics, so they come last.
 signoff:
 	$(MAKE) route-engine
 	$(MAKE) $(VIEWS)/corr_engine_fast.lib
-	$(MAKE) route-top
+	$(MAKE) eco-top
 	status=0; \
 	signoff run signoff/corr_engine.toml || status=1; \
 	signoff run signoff/aldeburgh_corr.toml || status=1; \

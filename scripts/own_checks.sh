@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 out=build/own
 engine_results=build/corr_engine/results/asap7/corr_engine/base
-top_results=${TOP_RESULTS:-build/aldeburgh_corr/results/asap7/aldeburgh_corr/base}
+top_results=${TOP_RESULTS:-build/aldeburgh_corr/results/asap7/aldeburgh_corr/eco}
 engine_rc=build/signoff/corr_engine/parasitics
 top_rc=build/signoff/aldeburgh_corr/parasitics
 

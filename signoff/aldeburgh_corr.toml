@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/aldeburgh_corr/results/asap7/aldeburgh_corr/base/1_2_yosys.v"
-odb = "build/aldeburgh_corr/results/asap7/aldeburgh_corr/base/6_final.odb"
-gds = "build/aldeburgh_corr/results/asap7/aldeburgh_corr/base/6_final.gds"
+odb = "build/aldeburgh_corr/results/asap7/aldeburgh_corr/eco/6_final.odb"
+gds = "build/aldeburgh_corr/results/asap7/aldeburgh_corr/eco/6_final.gds"
 
 # Modes
 [[mode]]
