@@ -218,6 +218,17 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 38,894 with tree and hold
      - 55.7%
      - :doc:`top-route`
+   * - top-10 ECO
+     - aldeburgh_corr
+     - ECO, GDS, sign-off
+     - +10.8
+     - 0
+     - +0.7 (shift, FF)
+     - none
+     - 0
+     - 38,992 with tree and hold
+     - 55.7%
+     - :doc:`top-route`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the eight
 engine outlines over the core, as the plan defines it.

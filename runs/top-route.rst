@@ -278,9 +278,52 @@ pass, then stopped:
 
 The pin's net was not touched, but the cell sits beside new ones. The
 second attempt also takes the wires off every net of a cell within 2 um of
-a new or resized cell (23,962 nets), so that the router lays them again from
-their guides. ``make signoff`` signs off the routed database without the
-ECO until that attempt has routed clean.
+a new or resized cell (23,962 nets after the functional pass, 7 after the
+shift pass), so that the router lays them again from their guides. It
+routed clean in seven passes (12,466, 924, 448, 35, 10, 10, 0 violations),
+in 61 minutes on 8 threads.
+
+Sign-off of the ECO variant passed 28 checks, ``record`` among them (the
+figures lie within 2% of top-10's). The one failure was the pending row for
+the shift-mode hold miss, under which nothing failed any more, so the row
+was removed and ``make signoff`` now signs off the ECO variant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top-10
+     - Top-10 ECO
+   * - Setup, func SS (ps)
+     - +11.5
+     - +10.8
+   * - Hold, func FF (ps)
+     - +3.0
+     - +1.7
+   * - Hold, shift FF (ps)
+     - -0.5
+     - +0.7
+   * - Clock slew at TT (ps)
+     - 59.7
+     - 45.3
+   * - Worst slew at SS (ps, limit 320)
+     - under the limit
+     - 257
+   * - Skew (ps)
+     - 62.8
+     - 66.8
+   * - Cells, routed
+     - 38,894
+     - 38,992
+   * - Power at TT (mW)
+     - 216.8
+     - 216.8
+
+The ECO ran in the clean checkout after its ``make signoff``, with the same
+script as the ``eco-top`` target and the flow's own final report and GDS
+steps, and its sign-off from a copy of the top's configuration that named
+the ECO variant's database. ``make signoff`` has not yet run in one call
+with the ECO in it.
 
 Top-10 sign-off again
 ---------------------
@@ -294,3 +337,10 @@ then the top's with ``--record``. The top gives ``SIGNOFF OPEN``, with 27
 checks passing, ``crossings`` among them, and only the shift-mode hold miss
 open. Its figures are in runs/signoff.csv (power 216.8 mW at TT, engines
 included).
+
+With the row gone and the configuration naming the ECO variant, the top's
+sign-off in the clean checkout gives ``SIGNOFF PASS`` (29 checks, record
+matched). The own checks on the ECO variant passed four of six, as on
+top-10: clock insertion 385.7 ps at SS (skew 66.1 ps) and flat setup
+-12.4 ps at SS on ``dump_axis_tready`` still miss; four-state 13/13, scan
+shift 17/17, Gray 73/73 and SLVT 8.7% pass.
