@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a case
 that broke the plan, the fix that went into the specification, and the test
 or run that covers it. Rows 11 to 15 come from a second reading of the plan
-against the requirements, done the same way.
+against the requirements, done the same way. Rows 16 and 17 come from a
+reading of the change to six engines after trial synthesis (two tiles of
+three, word 0 and word 1 in separate memories).
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +140,28 @@ against the requirements, done the same way.
      - Reset assertion is synchronized as well as release. Handshake outputs
        come from flops cleared on the edge that puts their logic into reset.
      - bench run ``core_reset``; four-state simulation through each reset
+   * - 16
+     - A tile's three engines served strictly in turn through one shared
+       state-port path take about 72 cycles of dumps, saves and loads, which
+       misses the 64-cycle state window. Widening the windows instead pushes
+       the block past the last 128 cycles before the next swap, and one epoch
+       in three is lost.
+     - high
+     - The 64-cycle windows and the 12,032-cycle block stay. The state port
+       has separate save and load paths and overlaps its engines on the slot
+       schedule, which gives the cycle of every access, the word-1 fence and
+       the ``incr_axis_tready`` bound.
+     - bench run ``workload`` with the block sequencer's assertion that every
+       block ends at least 128 cycles before the next swap; ``core_reset``
+       mid-transfer for each engine of a port
+   * - 17
+     - The six-engine outline brings the farthest ``core_clk`` sinks only
+       about 7 ps nearer the pin, so insertion stays near 378 ps against
+       350.
+     - medium
+     - The insertion budget is derived by segment for the new outline before
+       it is frozen, and the farthest sinks are placed nearer the pin where
+       the data flow allows (the ring node's core-side registers need not
+       sit at the ring pins).
+     - clock report across both levels at the clock tree stage and at
+       sign-off

@@ -56,10 +56,11 @@ What a reset of one domain alone does:
        manager, the dump queues and all core status counters. Each elastic
        buffer is reset as a whole (both pointers), and the lanes stay down
        until the core is out of reset. After release the channel manager
-       clears every used entry of the channel-state memories (word 0 to zero,
-       word 1 to zero, so every channel is disabled) and the core requests a
-       full configuration copy from the ring. ``incr_axis_tready`` stays low,
-       and no alignment starts, until both are done.
+       clears the 33 used entries of each tile in both of its channel-state
+       memories (word 0 and word 1 to zero, so every channel is disabled)
+       and the core requests a full configuration copy from the ring.
+       ``incr_axis_tready`` stays low, and no alignment starts, until both
+       are done.
    * - ``laneN_rst_n``
      - Resets lane N's elastic buffer as a whole. The core marks the lane down
        in the cycle in which it sees the lane reset (through its
@@ -220,18 +221,21 @@ while its result is computed.
 Correlator engines
 ------------------
 
-Eight engines serve 11 channels each, one channel per engine in each of 11
+Six engines serve 11 channels each, one channel per engine in each of 11
 slots of a block. Engine ``e`` serves channel ``11e + s`` in slot ``s``, so
-channels 0 to 87 all run in every block. In a slot an engine correlates all
-1,024 samples of the block in its channel's band.
+channels 0 to 65 all run in every block. In a slot an engine correlates all
+1,024 samples of the block in its channel's band. The engines form two tiles
+of three, engines 0 to 2 in tile 0 and engines 3 to 5 in tile 1.
 
 Channel state
 ~~~~~~~~~~~~~
 
 Each channel has two 256-bit words. Word 1 is written by firmware through
-``incr_axis``; word 0 is the engine's running state. Channel ``c`` is kept in
-channel-state memory ``c / 22``, entries ``2*(c mod 22)`` (word 0) and
-``2*(c mod 22) + 1`` (word 1).
+``incr_axis``, and word 0 is the engine's running state. Each tile has two
+channel-state memories of 64 entries. Channel ``c`` belongs to tile
+``t = c / 33`` and is kept at entry ``c mod 33`` of both: word 0 in memory
+``2t`` and word 1 in memory ``2t + 1``. For example, channel 40 is entry 7 of
+memories 2 and 3.
 
 Word 1:
 
@@ -243,7 +247,7 @@ Word 1:
      - Meaning
    * - 6:0
      - ``channel``
-     - channel number, 0 to 87
+     - channel number, 0 to 65
    * - 7
      - ``enable``
      - channel runs
@@ -342,7 +346,9 @@ Word 0:
      - the channel has been started
 
 Only the engine writes word 0 after initialization, and only the channel
-manager writes word 1, so no read-modify-write is needed.
+manager writes word 1, so no read-modify-write is needed. An engine's load
+reads both words of one entry in the same cycle, and its save writes word 0
+alone.
 
 Per slot
 ~~~~~~~~
@@ -396,19 +402,31 @@ An increment record is four beats on ``incr_axis``: beat k carries bits
 manager writes the record to the entry of the channel it names.
 
 A record is dropped, and ``INCR_DROPS`` incremented, if ``tlast`` comes on
-another beat, if its channel is 88 or more, or if it was cut by a core reset
-(its remaining beats then arrive after the reset as a short record). A record
-longer than four beats is dropped up to and including its ``tlast`` beat and
-counted once.
+another beat, if its channel is 66 or more (the field is 7 bits, so up to
+127), or if it was cut by a core reset (its remaining beats then arrive after
+the reset as a short record). A record longer than four beats is dropped up
+to and including its ``tlast`` beat and counted once.
 
-A word-1 write waits for a free cycle of its memory, since the engines' loads
-and saves have priority. A record whose last beat is accepted while its
-channel's load in the current block has not yet started reaches that load
-unless the load starts within 8 core cycles; it then takes effect in the next
-block. Firmware that needs a definite block should write a channel during the
-slot in which that channel is running (``slot`` is ``channel mod 11``), which
+A block is 11 slots of 1,088 core cycles and a closing window of 64. Cycle
+``n`` of slot ``s`` is cycle ``1088*s + n`` of the block, and cycle 0 of a
+block comes two core cycles after the pop that commits its epoch. Every
+slot begins with a 64-cycle state window, in which the engines of both tiles
+read their channels' words at slot cycles 32 (engines 0 and 3), 41 (engines 1
+and 4) and 50 (engines 2 and 5). The closing window has no reads.
+
+A word-1 write uses a cycle of the memory that these reads leave free, since
+engine accesses have priority. So that the block a record reaches does not
+depend on which engine loads its channel, a record whose last beat is accepted
+in cycles 24 to 49 of any slot (from 8 cycles before the first read until the
+last) is held and written at cycle 52. A record accepted at any other time is
+written two cycles after its last beat. The rule for firmware follows: a
+record for channel ``c`` whose last beat is accepted before cycle 24 of slot
+``c mod 11`` reaches that slot's load in the same block, and one accepted
+later takes effect in the next block. Firmware that needs a definite block
+should write a channel during the slot in which that channel runs, which
 always takes effect from the next block. ``incr_axis_tready`` is low while a
-completed record waits for its write, for at most 64 core cycles.
+completed record waits for its write, for at most 27 core cycles (a record
+accepted at slot cycle 24 waits until its write at cycle 52).
 
 Dump records
 ~~~~~~~~~~~~
@@ -434,10 +452,10 @@ The stamp is the number of the last sample of the block in the time base,
 ``1024*k + 1023`` for block ``k``. Word 0 in memory always holds the
 uncorrected phase, so a correction is never applied twice.
 
-Dump queue 0 takes engines 0 to 3 and queue 1 engines 4 to 7. Each queue
-holds 128 beats. A record enters its queue whole, or, when fewer than five
-beats are free, is dropped and counted in ``DUMP_DROPS0`` or ``DUMP_DROPS1``;
-its sequence number is then missing downstream. Within a slot, a queue takes
+Dump queue 0 takes tile 0 (engines 0 to 2) and queue 1 tile 1 (engines 3
+to 5). Each queue holds 128 beats. A record enters its queue whole, or, when
+fewer than five beats are free, is dropped and counted in ``DUMP_DROPS0`` or
+``DUMP_DROPS1``; its sequence number is then missing downstream. Within a slot, a queue takes
 its engines' records in engine order. The output sends whole records and
 alternates between the queues whenever both hold one; otherwise it sends
 from the one that does.
@@ -656,8 +674,8 @@ Where requests meet
    * - Case
      - Outcome
    * - A word-1 write and an engine load of the same channel
-     - the load wins the memory cycle; see Increment records for the block
-       in which the write takes effect
+     - they never meet in one cycle, because the record is held while the
+       loads run; Increment records gives the block it reaches
    * - Both dump queues hold a record
      - whole records alternate between the queues
    * - A dump queue without room for a whole record

@@ -5,7 +5,7 @@
 // through one register and enter each engine tile through one more, so all
 // engines see them in the same cycle.
 module aldeburgh_corr #(
-  parameter int ENGINES = 8
+  parameter int ENGINES = 6
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -46,7 +46,7 @@ module aldeburgh_corr #(
   output logic [15:0] scan_out
 );
 
-  localparam int TILES = ENGINES / 2;
+  localparam int TILES = ENGINES / 3;
 
   // Core reset
   logic core_reset_n;
@@ -402,21 +402,22 @@ module aldeburgh_corr #(
     .samp_data  (samp_data)
   );
 
-  // Channel manager and channel-state memories
-  logic [3:0]    state_cen;
-  logic [3:0]    state_wen;
-  logic [23:0]   state_addr;
-  logic [1023:0] state_wdata;
-  logic [1023:0] state_rdata;
-  logic [11:0]   port_xfer_sel;
-  logic [511:0]  xfer_data;
-  logic [7:0]    dump_due;
-  logic [7:0]    port_ld_valid;
-  logic [11:0]   port_ld_beat;
-  logic [255:0]  port_ld_data;
-  logic          incr_drop;
-  logic          dump_drop0;
-  logic          dump_drop1;
+  // Channel manager and channel-state memories. Tile t keeps word 0 in
+  // u_state_{2t} and word 1 in u_state_{2t+1}.
+  logic [3:0]            state_cen;
+  logic [3:0]            state_wen;
+  logic [23:0]           state_addr;
+  logic [1023:0]         state_wdata;
+  logic [1023:0]         state_rdata;
+  logic [3*TILES-1:0]    port_xfer_sel;
+  logic [64*ENGINES-1:0] xfer_data;
+  logic [ENGINES-1:0]    dump_due;
+  logic [ENGINES-1:0]    port_ld_valid;
+  logic [3*TILES-1:0]    port_ld_beat;
+  logic [64*TILES-1:0]   port_ld_data;
+  logic                  incr_drop;
+  logic                  dump_drop0;
+  logic                  dump_drop1;
 
   chan_mgr u_chan_mgr (
     .clk              (core_clk),
@@ -488,7 +489,7 @@ module aldeburgh_corr #(
     .rdata (state_rdata[1023:768])
   );
 
-  // Tile registers, one set per engine pair
+  // Tile registers, one set per tile of three engines
   logic        tile_samp_valid  [TILES];
   logic [47:0] tile_samp_data   [TILES];
   logic        tile_slot_start  [TILES];
@@ -498,7 +499,7 @@ module aldeburgh_corr #(
   logic        tile_corr_load   [TILES];
   logic [15:0] tile_corr_data   [TILES];
   logic [2:0]  tile_xfer_sel    [TILES];
-  logic [1:0]  tile_ld_valid    [TILES];
+  logic [2:0]  tile_ld_valid    [TILES];
   logic [2:0]  tile_ld_beat     [TILES];
   logic [63:0] tile_ld_data     [TILES];
 
@@ -517,7 +518,7 @@ module aldeburgh_corr #(
         tile_slot_end[tile]    <= slot_end;
         tile_group_start[tile] <= group_start;
         tile_corr_load[tile]   <= corr_load;
-        tile_ld_valid[tile]    <= port_ld_valid[2*tile +: 2];
+        tile_ld_valid[tile]    <= port_ld_valid[3*tile +: 3];
       end
     end
 
@@ -535,7 +536,7 @@ module aldeburgh_corr #(
   logic [ENGINES-1:0] engine_scan_out;
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
-    localparam int TILE = engine / 2;
+    localparam int TILE = engine / 3;
 
     corr_engine u_engine (
       .core_clk    (core_clk),
@@ -552,7 +553,7 @@ module aldeburgh_corr #(
       .blank       (tile_blank[TILE]),
       .corr_load   (tile_corr_load[TILE]),
       .corr_data   (tile_corr_data[TILE]),
-      .ld_valid    (tile_ld_valid[TILE][engine % 2]),
+      .ld_valid    (tile_ld_valid[TILE][engine % 3]),
       .ld_beat     (tile_ld_beat[TILE]),
       .ld_data     (tile_ld_data[TILE]),
       .xfer_sel    (tile_xfer_sel[TILE]),

@@ -47,6 +47,8 @@ module block_seq (
   localparam int BLANK_TIMEOUT  = 12288 + 128;
   localparam int BLANK_LATE     = 128;
   localparam int DEFER_FROM     = 1024;
+  localparam int BLOCK_CYCLES   = FINAL_WINDOW * SLOT_CYCLES + WINDOW_CYCLES;
+  localparam int SWAP_MARGIN    = 128;
 
   // Phase of each action within a slot. A sample request reaches the engine
   // pins 6 cycles later, a history read 5, an engine control 2.
@@ -130,6 +132,17 @@ module block_seq (
     end else if (since_start != 14'(BLANK_TIMEOUT)) begin
       since_start <= since_start + 14'd1;
     end
+  end
+
+  // Swap margin. A block started by a commit must end at least 128 cycles
+  // before the next commit swaps the bank sets, or the epochs and the blocks
+  // drift apart. After a blank block the commits may come anywhere, since
+  // alignment was lost, so only commits after a committed block are checked.
+  always_ff @(posedge clk) begin
+    if (rst_n && commit && time_base_started && !blank_block)
+      assert (!running && since_start >= 14'(BLOCK_CYCLES + SWAP_MARGIN))
+        else $error("block_seq: a block ended %0d cycles before the next swap, fewer than %0d",
+                    int'(since_start) - BLOCK_CYCLES, SWAP_MARGIN);
   end
 
   // Slot and phase counters

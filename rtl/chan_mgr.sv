@@ -1,9 +1,9 @@
 // Channel manager.
 // After reset it clears both words of every used channel-state entry. It
-// then takes increment records into word 1, runs the four state ports
-// through each slot window, collects dump records into the two queues and
-// sends them out on dump_axis. The window counter below times every port
-// and collector in step with the block sequencer.
+// then takes increment records into word 1, runs the state port of each
+// tile through every slot window, collects each tile's dump records into
+// its queue and sends them out on dump_axis. The window counter below times
+// every port and collector in step with the block sequencer.
 module chan_mgr (
   input  logic          clk,
   input  logic          rst_n,
@@ -26,12 +26,12 @@ module chan_mgr (
   output logic [1023:0] state_wdata,
   input  logic [1023:0] state_rdata,
 
-  output logic [11:0]   xfer_sel,
-  input  logic [511:0]  xfer_data,
-  input  logic [7:0]    dump_due,
-  output logic [7:0]    ld_valid,
-  output logic [11:0]   ld_beat,
-  output logic [255:0]  ld_data,
+  output logic [5:0]    xfer_sel,
+  input  logic [383:0]  xfer_data,
+  input  logic [5:0]    dump_due,
+  output logic [5:0]    ld_valid,
+  output logic [5:0]    ld_beat,
+  output logic [127:0]  ld_data,
 
   output logic [63:0]   dump_axis_tdata,
   output logic          dump_axis_tvalid,
@@ -44,11 +44,11 @@ module chan_mgr (
   output logic          dump_drop1
 );
 
-  localparam int PORTS       = 4;
-  localparam int USED        = 44;
-  localparam int WINDOW_LAST = 39;
-  localparam int FENCE_FIRST = 16;
-  localparam int FENCE_LAST  = 35;
+  localparam int TILES       = 2;
+  localparam int USED        = 33;
+  localparam int WINDOW_LAST = 40;
+  localparam int FENCE_FIRST = 7;
+  localparam int FENCE_LAST  = 32;
 
   // Clearing after reset
   logic [5:0] init_entry;
@@ -95,18 +95,18 @@ module chan_mgr (
     end
   end
 
-  // A record completed up to 8 cycles before the first load read, or during
-  // the loads, is held until they are over. Its channel may be one of those
+  // A record completed from 8 cycles before the first load read until the
+  // last one is held until they are over. Its channel may be one of those
   // being loaded, and this gives a fixed rule for the block it reaches.
   assign incr_fence = window_active && load_on
                       && window >= 6'(FENCE_FIRST) && window <= 6'(FENCE_LAST);
 
   // Increment records
   logic         incr_request;
-  logic [1:0]   incr_memory;
+  logic         incr_tile;
   logic [5:0]   incr_entry;
   logic [255:0] incr_word;
-  logic [3:0]   incr_grant;
+  logic [1:0]   incr_grant;
 
   incr_receiver u_incr_receiver (
     .clk              (clk),
@@ -117,20 +117,18 @@ module chan_mgr (
     .incr_axis_tlast  (incr_axis_tlast),
     .incr_axis_tready (incr_axis_tready),
     .request          (incr_request),
-    .target_memory    (incr_memory),
+    .target_tile      (incr_tile),
     .target_entry     (incr_entry),
     .word             (incr_word),
     .grant            (|incr_grant),
     .drop             (incr_drop)
   );
 
-  // State ports
-  logic [63:0] port_beat [PORTS];
+  // State ports, one per tile: memory 2t holds word 0 and 2t+1 word 1
+  logic [63:0] port_beat [TILES];
 
-  for (genvar port = 0; port < PORTS; port++) begin : g_port
-    state_port #(
-      .DUMP_FIRST (port % 2 == 0)
-    ) u_state_port (
+  for (genvar port = 0; port < TILES; port++) begin : g_port
+    state_port u_state_port (
       .clk           (clk),
       .rst_n         (rst_n),
       .window_active (window_active),
@@ -140,27 +138,33 @@ module chan_mgr (
       .slot          (slot),
       .init_write    (init_write),
       .init_entry    (init_entry),
-      .incr_request  (incr_request && incr_memory == 2'(port)),
+      .incr_request  (incr_request && incr_tile == 1'(port)),
       .incr_fence    (incr_fence),
       .incr_entry    (incr_entry),
       .incr_word     (incr_word),
       .incr_grant    (incr_grant[port]),
-      .mem_cen       (state_cen[port]),
-      .mem_wen       (state_wen[port]),
-      .mem_addr      (state_addr[6*port +: 6]),
-      .mem_wdata     (state_wdata[256*port +: 256]),
-      .mem_rdata     (state_rdata[256*port +: 256]),
+      .word0_cen     (state_cen[2*port]),
+      .word0_wen     (state_wen[2*port]),
+      .word0_addr    (state_addr[12*port +: 6]),
+      .word0_wdata   (state_wdata[512*port +: 256]),
+      .word0_rdata   (state_rdata[512*port +: 256]),
+      .word1_cen     (state_cen[2*port + 1]),
+      .word1_wen     (state_wen[2*port + 1]),
+      .word1_addr    (state_addr[12*port + 6 +: 6]),
+      .word1_wdata   (state_wdata[512*port + 256 +: 256]),
+      .word1_rdata   (state_rdata[512*port + 256 +: 256]),
       .xfer_sel      (xfer_sel[3*port +: 3]),
-      .xfer_data_0   (xfer_data[128*port +: 64]),
-      .xfer_data_1   (xfer_data[128*port + 64 +: 64]),
+      .xfer_data_0   (xfer_data[192*port +: 64]),
+      .xfer_data_1   (xfer_data[192*port + 64 +: 64]),
+      .xfer_data_2   (xfer_data[192*port + 128 +: 64]),
       .xfer_beat     (port_beat[port]),
-      .ld_valid      (ld_valid[2*port +: 2]),
+      .ld_valid      (ld_valid[3*port +: 3]),
       .ld_beat       (ld_beat[3*port +: 3]),
       .ld_data       (ld_data[64*port +: 64])
     );
   end
 
-  // Dump collectors and queues
+  // Dump collectors and queues, one per tile
   logic [3:0]  dump_slot;
   logic [1:0]  queue_wen;
   logic [6:0]  queue_waddr [2];
@@ -175,7 +179,7 @@ module chan_mgr (
   assign dump_drop0 = dump_drop[0];
   assign dump_drop1 = dump_drop[1];
 
-  for (genvar queue = 0; queue < 2; queue++) begin : g_collector
+  for (genvar queue = 0; queue < TILES; queue++) begin : g_collector
     dump_collector #(
       .QUEUE (queue)
     ) u_dump_collector (
@@ -186,9 +190,8 @@ module chan_mgr (
       .save_on       (save_on),
       .dump_slot     (dump_slot),
       .stamp         (stamp),
-      .beat_even     (port_beat[2*queue]),
-      .beat_odd      (port_beat[2*queue + 1]),
-      .dump_due      (dump_due[4*queue +: 4]),
+      .beat_in       (port_beat[queue]),
+      .dump_due      (dump_due[3*queue +: 3]),
       .queue_wen     (queue_wen[queue]),
       .queue_waddr   (queue_waddr[queue]),
       .queue_wdata   (queue_wdata[queue]),

@@ -1,6 +1,6 @@
-// Dump collector for one queue and its four engines.
-// The two state ports of the queue pass dump beats in a fixed order, each
-// engine as body beat 3 and then beats 0 to 3, so records come in engine
+// Dump collector for one queue and the three engines of its tile.
+// The tile's state port passes each engine's dump beats in its turn, body
+// beat 3 and then beats 0 to 3, nine cycles apart, so records come in engine
 // order. Body beat 3 gives the header its sequence number and blank flag. A
 // record is written whole when five entries are free, and otherwise dropped
 // and counted.
@@ -16,9 +16,8 @@ module dump_collector #(
   input  logic [3:0]  dump_slot,
   input  logic [47:0] stamp,
 
-  input  logic [63:0] beat_even,
-  input  logic [63:0] beat_odd,
-  input  logic [3:0]  dump_due,
+  input  logic [63:0] beat_in,
+  input  logic [2:0]  dump_due,
 
   output logic        queue_wen,
   output logic [6:0]  queue_waddr,
@@ -29,29 +28,25 @@ module dump_collector #(
   output logic        drop
 );
 
-  localparam int EVEN_FIRST   = 5;
-  localparam int ODD_FIRST    = 15;
+  localparam int FIRST        = 5;
+  localparam int TURN         = 9;
   localparam int DEPTH        = 128;
   localparam int RECORD_BEATS = 5;
+  localparam int ENGINES      = 3;
+  localparam int CHANNELS     = 11;
 
-  // Dump beats from the ports
-  logic        from_even;
-  logic        from_odd;
   logic [63:0] collected;
 
-  assign from_even = window >= 6'(EVEN_FIRST) && window < 6'(ODD_FIRST);
-  assign from_odd  = window >= 6'(ODD_FIRST) && window < 6'(ODD_FIRST + 10);
-
   always_ff @(posedge clk) begin
-    collected <= ({64{from_even}} & beat_even) | ({64{from_odd}} & beat_odd);
+    collected <= beat_in;
   end
 
   // Dump flags are sampled once the engines' end state has settled
   logic       start;
-  logic [3:0] due_in;
-  logic [3:0] due;
+  logic [2:0] due_in;
+  logic [2:0] due;
 
-  assign start = window_active && save_on && window == 6'(EVEN_FIRST);
+  assign start = window_active && save_on && window == 6'(FIRST);
 
   always_ff @(posedge clk) begin
     due_in <= dump_due;
@@ -59,10 +54,14 @@ module dump_collector #(
       due <= due_in;
   end
 
-  // Record position
+  // Record position. Each engine's turn is nine cycles, of which the first
+  // five carry its record.
   logic       collecting;
   logic [1:0] engine;
-  logic [2:0] beat;
+  logic [3:0] beat;
+  logic       last_beat;
+
+  assign last_beat = beat == 4'(RECORD_BEATS - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,18 +73,20 @@ module dump_collector #(
       engine     <= '0;
       beat       <= '0;
     end else if (collecting) begin
-      if (beat == 3'(RECORD_BEATS - 1)) begin
-        beat       <= '0;
-        engine     <= engine + 2'd1;
-        collecting <= engine != 2'd3;
+      if (beat == 4'(TURN - 1)) begin
+        beat   <= '0;
+        engine <= engine + 2'd1;
       end else begin
-        beat <= beat + 3'd1;
+        beat <= beat + 4'd1;
       end
+      if (last_beat && engine == 2'(ENGINES - 1))
+        collecting <= 1'b0;
     end
   end
 
   // Room check on the header beat
   logic [7:0] used;
+  logic       in_record;
   logic       header;
   logic       wanted;
   logic       room;
@@ -93,11 +94,12 @@ module dump_collector #(
   logic       keep;
   logic       write;
 
-  assign header = collecting && beat == 3'd0;
-  assign wanted = due[engine];
-  assign room   = used <= 8'(DEPTH - RECORD_BEATS);
-  assign taken  = header && wanted && room;
-  assign write  = header ? taken : collecting && keep;
+  assign in_record = collecting && beat < 4'(RECORD_BEATS);
+  assign header    = collecting && beat == 4'd0;
+  assign wanted    = due[engine];
+  assign room      = used <= 8'(DEPTH - RECORD_BEATS);
+  assign taken     = header && wanted && room;
+  assign write     = header ? taken : in_record && keep;
 
   always_ff @(posedge clk) begin
     if (header)
@@ -114,7 +116,7 @@ module dump_collector #(
   // Header
   logic [6:0] channel;
 
-  assign channel = 7'(11 * 4 * QUEUE) + 7'(11) * {5'd0, engine} + {3'd0, dump_slot};
+  assign channel = 7'(ENGINES * CHANNELS * QUEUE) + 7'(CHANNELS) * {5'd0, engine} + {3'd0, dump_slot};
 
   // Queue write
   logic [6:0] write_pointer;
@@ -127,7 +129,7 @@ module dump_collector #(
       drop          <= 1'b0;
     end else begin
       queue_wen   <= write;
-      record_done <= collecting && keep && beat == 3'(RECORD_BEATS - 1);
+      record_done <= collecting && keep && last_beat;
       drop        <= header && wanted && !room;
       if (write)
         write_pointer <= write_pointer + 7'd1;

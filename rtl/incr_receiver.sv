@@ -1,7 +1,7 @@
 // Increment record receiver.
 // Four beats with tlast on the last one form a word 1, which is held until
-// the state port of its channel's memory writes it. Any other length, or a
-// channel of 88 or more, is dropped and counted once. While a record waits,
+// the state port of its channel's tile writes it. Any other length, or a
+// channel of 66 or more, is dropped and counted once. While a record waits,
 // and until the memories are cleared and the configuration has arrived,
 // tready is low.
 module incr_receiver (
@@ -15,7 +15,7 @@ module incr_receiver (
   output logic         incr_axis_tready,
 
   output logic         request,
-  output logic [1:0]   target_memory,
+  output logic         target_tile,
   output logic [5:0]   target_entry,
   output logic [255:0] word,
   input  logic         grant,
@@ -23,8 +23,8 @@ module incr_receiver (
   output logic         drop
 );
 
-  localparam int CHANNELS        = 88;
-  localparam int MEMORY_CHANNELS = 22;
+  localparam int CHANNELS      = 66;
+  localparam int TILE_CHANNELS = 33;
 
   logic       accept;
   logic [1:0] beat;
@@ -76,30 +76,19 @@ module incr_receiver (
     end
   end
 
-  // Channel to memory and entry of word 1
-  logic [1:0] memory;
-  logic [4:0] offset;
+  // Channel to tile and entry
+  logic       tile;
+  logic [5:0] entry;
 
   always_comb begin
-    if (channel >= 7'(3 * MEMORY_CHANNELS)) begin
-      memory = 2'd3;
-      offset = 5'(channel - 7'(3 * MEMORY_CHANNELS));
-    end else if (channel >= 7'(2 * MEMORY_CHANNELS)) begin
-      memory = 2'd2;
-      offset = 5'(channel - 7'(2 * MEMORY_CHANNELS));
-    end else if (channel >= 7'(MEMORY_CHANNELS)) begin
-      memory = 2'd1;
-      offset = 5'(channel - 7'(MEMORY_CHANNELS));
-    end else begin
-      memory = 2'd0;
-      offset = channel[4:0];
-    end
+    tile  = channel >= 7'(TILE_CHANNELS);
+    entry = tile ? 6'(channel - 7'(TILE_CHANNELS)) : channel[5:0];
   end
 
   always_ff @(posedge clk) begin
-    channel_ok    <= channel < 7'(CHANNELS);
-    target_memory <= memory;
-    target_entry  <= {offset, 1'b1};
+    channel_ok   <= channel < 7'(CHANNELS);
+    target_tile  <= tile;
+    target_entry <= entry;
   end
 
   // Hold and handshake

@@ -1,14 +1,12 @@
-// Channel-state port for one engine pair and its memory.
-// In each slot window the pair's word 0 is saved and its dump bodies are
-// passed to the dump collector, then both words of the next channels are
-// read and streamed to the engines as eight beats each. All of it is timed
-// from the common window counter. One 256-bit shift chain serves both ways:
-// xfer beats shift in to form a word to write, and read words load in
-// parallel and shift out as load beats. Word-1 writes from the receiver use
-// any memory cycle that the window leaves free.
-module state_port #(
-  parameter bit DUMP_FIRST = 1'b1
-) (
+// Channel-state port for one tile of three engines and its two memories.
+// In each slot window every engine's dump body goes to the dump collector
+// and its word 0 into the save chain, which is written to the word-0 memory.
+// The next cycle reads both words of the engine's next channel into the load
+// register, which sends them as eight beats while the later engines still
+// dump and save. Engine j takes its turn nine cycles after engine j-1, and
+// every step is decoded from the common window counter. Word-1 writes use
+// any cycle of the word-1 memory that the loads leave free.
+module state_port (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -27,170 +25,176 @@ module state_port #(
   input  logic [255:0] incr_word,
   output logic         incr_grant,
 
-  output logic         mem_cen,
-  output logic         mem_wen,
-  output logic [5:0]   mem_addr,
-  output logic [255:0] mem_wdata,
-  input  logic [255:0] mem_rdata,
+  output logic         word0_cen,
+  output logic         word0_wen,
+  output logic [5:0]   word0_addr,
+  output logic [255:0] word0_wdata,
+  input  logic [255:0] word0_rdata,
+
+  output logic         word1_cen,
+  output logic         word1_wen,
+  output logic [5:0]   word1_addr,
+  output logic [255:0] word1_wdata,
+  input  logic [255:0] word1_rdata,
 
   output logic [2:0]   xfer_sel,
   input  logic [63:0]  xfer_data_0,
   input  logic [63:0]  xfer_data_1,
+  input  logic [63:0]  xfer_data_2,
   output logic [63:0]  xfer_beat,
-  output logic [1:0]   ld_valid,
+  output logic [2:0]   ld_valid,
   output logic [2:0]   ld_beat,
   output logic [63:0]  ld_data
 );
 
-  // Window schedule. The collector takes dump beats from the even port of a
-  // queue in cycles 5 to 14 and from the odd one in 15 to 24, so the even
-  // port dumps first and saves second, and the odd port the other way round.
-  localparam int DUMP_AT   = DUMP_FIRST ? 0 : 10;
-  localparam int SAVE_AT   = DUMP_FIRST ? 10 : 0;
-  localparam int READ_AT   = 22;
-  localparam int SHIFT_LAG = 4;
+  localparam int TURN       = 9;
+  localparam int SHIFT_LAG  = 4;
+  localparam int WRITE_AT   = SHIFT_LAG + TURN - 1;
+  localparam int READ_AT    = WRITE_AT + 1;
+  localparam int BEATS_AT   = READ_AT + 2;
+  localparam int CHANNELS   = 11;
 
-  logic [5:0] save_step;
-  logic [5:0] dump_step;
-  logic [5:0] read_step;
-  logic       saving;
-  logic       dumping;
-  logic       reading;
-  logic       engine_read;
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] engine;
+    logic [3:0] step;
+  } turn_t;
 
-  assign save_step = window - 6'(SAVE_AT);
-  assign dump_step = window - 6'(DUMP_AT);
-  assign read_step = window - 6'(READ_AT);
-  assign saving    = window_active && save_on && save_step < 6'd8;
-  assign dumping   = window_active && save_on && dump_step < 6'd10;
-  assign reading   = window_active && load_on && read_step < 6'd16;
+  // Engine and step of a turn, counted from the window cycle of its first
+  // select. Cycles before it wrap to large values and decode as no turn.
+  function automatic turn_t turn_at(input logic [5:0] position);
+    turn_t turn;
+    turn.valid = 1'b1;
+    if (position < 6'(TURN)) begin
+      turn.engine = 2'd0;
+      turn.step   = position[3:0];
+    end else if (position < 6'(2 * TURN)) begin
+      turn.engine = 2'd1;
+      turn.step   = 4'(position - 6'(TURN));
+    end else if (position < 6'(3 * TURN)) begin
+      turn.engine = 2'd2;
+      turn.step   = 4'(position - 6'(2 * TURN));
+    end else begin
+      turn.valid  = 1'b0;
+      turn.engine = 2'd0;
+      turn.step   = 4'd0;
+    end
+    return turn;
+  endfunction
 
-  // Transfer select, common to the pair. A dump starts with body beat 3, so
-  // the collector has the sequence number and blank flag for the header.
-  logic [2:0] dump_sel;
+  turn_t take_turn;
+  turn_t read_turn;
+  turn_t beat_turn;
+
+  // The select is common to the tile, so its engine field has no use
+  /* verilator lint_off UNUSEDSIGNAL */
+  turn_t select_turn;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign select_turn = turn_at(window);
+  assign take_turn   = turn_at(window - 6'(SHIFT_LAG));
+  assign read_turn   = turn_at(window - 6'(READ_AT));
+  assign beat_turn   = turn_at(window - 6'(BEATS_AT));
+
+  // Transfer select, common to the tile. Steps 0 to 4 read the dump body
+  // starting with beat 3, so the collector has the sequence number and
+  // blank flag for the header; steps 5 to 8 read word 0 for the save.
+  logic       selecting;
+  logic [2:0] next_sel;
+
+  assign selecting = window_active && save_on && select_turn.valid;
 
   always_comb begin
-    case (dump_step)
-      6'd0, 6'd4, 6'd5, 6'd9: dump_sel = 3'd7;
-      6'd1, 6'd6:             dump_sel = 3'd4;
-      6'd2, 6'd7:             dump_sel = 3'd5;
-      default:                dump_sel = 3'd6;
+    case (select_turn.step)
+      4'd1:    next_sel = 3'd4;
+      4'd2:    next_sel = 3'd5;
+      4'd3:    next_sel = 3'd6;
+      4'd5:    next_sel = 3'd0;
+      4'd6:    next_sel = 3'd1;
+      4'd7:    next_sel = 3'd2;
+      4'd8:    next_sel = 3'd3;
+      default: next_sel = 3'd7;
     endcase
   end
 
   always_ff @(posedge clk) begin
-    if (saving)
-      xfer_sel <= {1'b0, save_step[1:0]};
-    else if (dumping)
-      xfer_sel <= dump_sel;
+    if (selecting)
+      xfer_sel <= next_sel;
   end
 
-  // Returned beats reach the chain four cycles after their select
-  logic [5:0] take_save_step;
-  logic [5:0] take_dump_step;
-  logic       take_0;
-  logic       take_1;
-  logic       load_next;
-  logic       chain_load;
-  logic       chain_shift;
+  // Returned beats, SHIFT_LAG cycles after their select, from the engine
+  // whose turn it is
+  logic taking;
+  logic take_0;
+  logic take_1;
+  logic take_2;
 
-  assign take_save_step = window - 6'(SAVE_AT + SHIFT_LAG);
-  assign take_dump_step = window - 6'(DUMP_AT + SHIFT_LAG);
-
-  always_comb begin
-    take_0 = 1'b0;
-    take_1 = 1'b0;
-    if (window_active && save_on) begin
-      if (take_save_step < 6'd4)
-        take_0 = 1'b1;
-      else if (take_save_step < 6'd8)
-        take_1 = 1'b1;
-      if (take_dump_step < 6'd5)
-        take_0 = 1'b1;
-      else if (take_dump_step < 6'd10)
-        take_1 = 1'b1;
-    end
-  end
-
-  // The chain loads when read data arrives, the cycle after the read. Load
-  // and shift have their own flops so each chain bit needs a single AND-OR.
-  assign load_next = mem_cen && !mem_wen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      chain_load  <= 1'b0;
-      chain_shift <= 1'b1;
-    end else begin
-      chain_load  <= load_next;
-      chain_shift <= !load_next;
-    end
-  end
-
-  // Shift chain: xfer_beat, then chain[2], chain[1], chain[0]
-  logic [63:0] chain [3];
+  assign taking = window_active && save_on && take_turn.valid;
+  assign take_0 = taking && take_turn.engine == 2'd0;
+  assign take_1 = taking && take_turn.engine == 2'd1;
+  assign take_2 = taking && take_turn.engine == 2'd2;
 
   always_ff @(posedge clk) begin
     xfer_beat <= ({64{take_0}} & xfer_data_0) | ({64{take_1}} & xfer_data_1)
-               | ({64{chain_load}} & mem_rdata[255:192]);
-    chain[2]  <= ({64{chain_shift}} & xfer_beat) | ({64{chain_load}} & mem_rdata[191:128]);
-    chain[1]  <= ({64{chain_shift}} & chain[2]) | ({64{chain_load}} & mem_rdata[127:64]);
-    chain[0]  <= ({64{chain_shift}} & chain[1]) | ({64{chain_load}} & mem_rdata[63:0]);
+               | ({64{take_2}} & xfer_data_2);
   end
 
-  assign ld_data = chain[0];
-
-  // Load beats, engine 0 of the pair first
-  logic [5:0] beat_step;
-
-  assign beat_step = window - 6'(READ_AT + 2);
+  // Save chain: xfer_beat, then chain[2], chain[1], chain[0]. It shifts
+  // every cycle, and the write takes it when the fourth save beat is in
+  // xfer_beat.
+  logic [63:0] chain [3];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ld_valid <= '0;
-    end else begin
-      ld_valid[0] <= window_active && load_on && beat_step < 6'd8;
-      ld_valid[1] <= window_active && load_on && beat_step >= 6'd8 && beat_step < 6'd16;
-    end
+    chain[2] <= xfer_beat;
+    chain[1] <= chain[2];
+    chain[0] <= chain[1];
   end
 
-  always_ff @(posedge clk) begin
-    ld_beat <= beat_step[2:0];
-  end
-
-  // Memory schedule. Saves write word 0 of the previous slot's channels when
-  // the last beat sits in xfer_beat; loads read word 0 and word 1 of engine 0
-  // then engine 1, one read every four cycles.
-  logic [3:0] saved_slot;
+  // Memory schedule. Engine j saves word 0 of the slot just ended when its
+  // last save beat is taken, and reads both words of its next channel in
+  // the cycle after.
   logic       save_write;
-  logic [5:0] engine_entry;
+  logic       engine_read;
+  logic [3:0] saved_slot;
+  logic [5:0] save_entry;
+  logic [5:0] read_entry;
 
+  assign save_write  = taking && take_turn.step == 4'(TURN - 1);
+  assign engine_read = window_active && load_on && read_turn.valid && read_turn.step == 4'd0;
   assign saved_slot  = slot - 4'd1;
-  assign save_write  = window_active && save_on
-                       && (save_step == 6'(SHIFT_LAG + 3) || save_step == 6'(SHIFT_LAG + 7));
-  assign engine_read = reading && read_step[1:0] == 2'd0;
 
   always_comb begin
-    if (save_write)
-      engine_entry = {1'b0, saved_slot, 1'b0} + (save_step[3] ? 6'd22 : 6'd0);
-    else
-      engine_entry = {1'b0, slot, read_step[2]} + (read_step[3] ? 6'd22 : 6'd0);
+    case (take_turn.engine)
+      2'd1:    save_entry = 6'(saved_slot) + 6'(CHANNELS);
+      2'd2:    save_entry = 6'(saved_slot) + 6'(2 * CHANNELS);
+      default: save_entry = 6'(saved_slot);
+    endcase
+    case (read_turn.engine)
+      2'd1:    read_entry = 6'(slot) + 6'(CHANNELS);
+      2'd2:    read_entry = 6'(slot) + 6'(2 * CHANNELS);
+      default: read_entry = 6'(slot);
+    endcase
   end
 
-  // A word-1 write never meets an engine access, and waits out the fence
-  assign incr_grant = incr_request && !incr_fence && !save_write && !engine_read && !init_write;
+  // A word-1 write never meets a load, and waits out the fence
+  assign incr_grant = incr_request && !incr_fence && !engine_read && !init_write;
 
   logic write_save;
   logic write_incr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mem_cen    <= 1'b0;
-      mem_wen    <= 1'b0;
+      word0_cen  <= 1'b0;
+      word0_wen  <= 1'b0;
+      word1_cen  <= 1'b0;
+      word1_wen  <= 1'b0;
       write_save <= 1'b0;
       write_incr <= 1'b0;
     end else begin
-      mem_cen    <= init_write || save_write || engine_read || incr_grant;
-      mem_wen    <= init_write || save_write || incr_grant;
+      word0_cen  <= init_write || save_write || engine_read;
+      word0_wen  <= init_write || save_write;
+      word1_cen  <= init_write || engine_read || incr_grant;
+      word1_wen  <= init_write || incr_grant;
       write_save <= save_write;
       write_incr <= incr_grant;
     end
@@ -198,15 +202,84 @@ module state_port #(
 
   always_ff @(posedge clk) begin
     if (init_write)
-      mem_addr <= init_entry;
-    else if (save_write || engine_read)
-      mem_addr <= engine_entry;
+      word0_addr <= init_entry;
+    else if (save_write)
+      word0_addr <= save_entry;
     else
-      mem_addr <= incr_entry;
+      word0_addr <= read_entry;
+
+    if (init_write)
+      word1_addr <= init_entry;
+    else if (engine_read)
+      word1_addr <= read_entry;
+    else
+      word1_addr <= incr_entry;
   end
 
   // Neither select is set during the clearing after reset, so it writes zero
-  assign mem_wdata = ({256{write_save}} & {xfer_beat, chain[2], chain[1], chain[0]})
-                   | ({256{write_incr}} & incr_word);
+  assign word0_wdata = {256{write_save}} & {xfer_beat, chain[2], chain[1], chain[0]};
+  assign word1_wdata = {256{write_incr}} & incr_word;
+
+  // Load register. It takes both words the cycle after the read and shifts
+  // them out toward beat 0. Load and shift have their own flops, so each bit
+  // needs a single AND-OR.
+  logic        load_next;
+  logic        load_take;
+  logic        load_shift;
+  logic [63:0] load [8];
+
+  assign load_next = word0_cen && !word0_wen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_take  <= 1'b0;
+      load_shift <= 1'b1;
+    end else begin
+      load_take  <= load_next;
+      load_shift <= !load_next;
+    end
+  end
+
+  for (genvar beat = 0; beat < 8; beat++) begin : g_load
+    logic [63:0] read_beat;
+    logic [63:0] next_beat;
+
+    if (beat < 4) begin : g_word0
+      assign read_beat = word0_rdata[64*beat +: 64];
+    end else begin : g_word1
+      assign read_beat = word1_rdata[64*(beat-4) +: 64];
+    end
+
+    if (beat < 7) begin : g_next
+      assign next_beat = load[beat+1];
+    end else begin : g_top
+      assign next_beat = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      load[beat] <= ({64{load_take}} & read_beat) | ({64{load_shift}} & next_beat);
+    end
+  end
+
+  assign ld_data = load[0];
+
+  // Load beats, each engine on its own valid
+  logic beating;
+
+  assign beating = window_active && load_on && beat_turn.valid && beat_turn.step < 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ld_valid <= '0;
+    end else begin
+      ld_valid[0] <= beating && beat_turn.engine == 2'd0;
+      ld_valid[1] <= beating && beat_turn.engine == 2'd1;
+      ld_valid[2] <= beating && beat_turn.engine == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ld_beat <= beat_turn.step[2:0];
+  end
 
 endmodule
