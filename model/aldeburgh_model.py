@@ -6,9 +6,12 @@ SAMPLES = 1024
 GROUP_SAMPLES = 16
 GROUPS = 64
 HALF_WORDS = 128
-CHANNELS = 88
-ENGINES = 8
+ENGINES = 6
 SLOTS = 11
+CHANNELS = ENGINES * SLOTS
+TILE_ENGINES = 3
+TILES = ENGINES // TILE_ENGINES
+TILE_CHANNELS = TILE_ENGINES * SLOTS
 
 MASK16 = (1 << 16) - 1
 MASK24 = (1 << 24) - 1
@@ -248,6 +251,45 @@ def join_beats(parts):
     return word
 
 
+# Channel placement
+
+def channel_engine(channel):
+    return channel // SLOTS
+
+
+def channel_slot(channel):
+    return channel % SLOTS
+
+
+def channel_place(channel):
+    """Tile and entry of a channel, or None for a number past the last channel.
+
+    Word 0 sits in channel-state memory ``2*tile`` and word 1 in memory
+    ``2*tile + 1``, both at the same entry.
+    """
+    if not 0 <= channel < CHANNELS:
+        return None
+    return channel // TILE_CHANNELS, channel % TILE_CHANNELS
+
+
+def state_memories(channel):
+    tile, entry = channel_place(channel)
+    return (2 * tile, entry), (2 * tile + 1, entry)
+
+
+def dump_queue(channel):
+    return channel_engine(channel) // TILE_ENGINES
+
+
+def word1_target(word1):
+    """Memory and entry that an increment record's word 1 is written to, or
+    None when the record is dropped for its channel number."""
+    place = channel_place(get_bits(word1, 0, 7))
+    if place is None:
+        return None
+    return 2 * place[0] + 1, place[1]
+
+
 # Code generator
 
 def generator_output(state, config):
@@ -424,6 +466,21 @@ def ca_code_fields(prn):
 
 
 # Self-test
+
+def test_channel_places():
+    assert [channel_place(c) for c in (0, 32, 33, 65)] == [(0, 0), (0, 32), (1, 0), (1, 32)]
+    assert channel_place(66) is None and channel_place(127) is None
+    assert state_memories(32) == ((0, 32), (1, 32))
+    assert state_memories(33) == ((2, 0), (3, 0))
+    assert word1_target(Word1(channel=65).pack()) == (3, 32)
+    assert word1_target(Word1(channel=66).pack()) is None
+    assert word1_target(Word1(channel=127).pack()) is None
+    for channel in range(CHANNELS):
+        engine = channel_engine(channel)
+        assert channel == SLOTS * engine + channel_slot(channel)
+        assert channel_place(channel)[0] == engine // TILE_ENGINES == dump_queue(channel)
+    assert [dump_queue(SLOTS * engine) for engine in range(ENGINES)] == [0, 0, 0, 1, 1, 1]
+
 
 def test_cordic():
     # The y >= 0 rule keeps adding the small angles once y reaches 0, so

@@ -160,6 +160,20 @@ module aldeburgh_corr_tb;
     return newest - 1;
   endfunction
 
+  // Cycle at which all three lanes had sent each epoch whole
+  longint epoch_sent [int];
+  int epoch_sent_newest = -1000000;
+
+  always @(posedge core_clk) begin
+    int complete;
+    complete = complete_epoch();
+    if (complete != epoch_sent_newest) begin
+      epoch_sent_newest = complete;
+      if (complete >= 0 && !epoch_sent.exists(complete))
+        epoch_sent[complete] = cycle;
+    end
+  end
+
   function automatic longint lane_index(int lane);
     case (lane)
       0: return lane0.tick - lane0.start;
@@ -386,6 +400,7 @@ module aldeburgh_corr_tb;
   bit [63:0] dump_beats [$];
   bit dump_cut_possible = 0;
   int dump_cuts = 0;
+  int dump_cuts_expected = 0;
   int dump_records = 0;
   bit dump_stalled = 0;
   bit [63:0] stalled_data;
@@ -394,6 +409,11 @@ module aldeburgh_corr_tb;
   int queue_last_key [2];
   int newest_dump_block = -1;
   int block_dump_count [int];
+  longint last_dump_cycle = -1;
+  longint block_first_arrival [int];
+  longint block_last_arrival [int];
+  int last_dump_slot = -1;
+  int last_dump_block = -1;
 
   always @(posedge core_clk) begin
     #(CORE_DRIVE_NS);
@@ -415,7 +435,7 @@ module aldeburgh_corr_tb;
     block = int'(beat[0][47:0] >> 10);
     engine = channel / SLOTS;
     slot = channel % SLOTS;
-    queue = engine / 4;
+    queue = engine / TILE_ENGINES;
     dump_records++;
 
     // Order within a queue
@@ -429,6 +449,12 @@ module aldeburgh_corr_tb;
     if (!block_dump_count.exists(block))
       block_dump_count[block] = 0;
     block_dump_count[block]++;
+    last_dump_cycle = cycle;
+    last_dump_slot = slot;
+    last_dump_block = block;
+    if (!block_first_arrival.exists(block))
+      block_first_arrival[block] = cycle;
+    block_last_arrival[block] = cycle;
     if (block > newest_dump_block)
       newest_dump_block = block;
 
@@ -475,6 +501,8 @@ module aldeburgh_corr_tb;
           report_error("dump record without tlast on its fifth beat");
         end
       end
+      if (!core_rst_n && core_low_edges == 2 && dump_beats.size() > 0)
+        dump_cuts_expected++;
       dump_stalled = dump_axis_tvalid && !dump_axis_tready;
       stalled_data = dump_axis_tdata;
       stalled_last = dump_axis_tlast;
@@ -955,6 +983,8 @@ module aldeburgh_corr_tb;
     scoreboard.core_reset();
     newest_dump_block = -1;
     block_dump_count.delete();
+    block_first_arrival.delete();
+    block_last_arrival.delete();
     block_estimate_index = -1;
     queue_last_key[0] = -1;
     queue_last_key[1] = -1;
@@ -964,6 +994,114 @@ module aldeburgh_corr_tb;
   function automatic void close_blocks();
     while (scoreboard.processed + 1 < scoreboard.newest_block)
       scoreboard.resolve(scoreboard.processed + 1);
+  endfunction
+
+  // Slot frame
+
+  // Slot cycles of the word-1 fence and of the state window (engine j of a
+  // tile starts its transfer at WINDOW_FIRST + ENGINE_STEP * j)
+  localparam int FENCE_FIRST = 24;
+  localparam int FENCE_LAST = 49;
+  localparam int FENCE_WRITE = 52;
+  localparam int FENCE_WAIT_MAX = 27;
+  localparam int WINDOW_FIRST = 18;
+  localparam int ENGINE_STEP = 9;
+  localparam int LOAD_READ = 32;
+
+  longint frame_origin;
+  int frame_slot;
+  int frame_block;
+  int record_gap = -1;
+
+  // Last beat of a record at an exact cycle, and the first cycle after it in
+  // which the stream takes a beat again
+  task automatic record_at(bit [255:0] word, longint target, output longint accept,
+                           output longint ready);
+    while (cycle < target - 40)
+      @(posedge core_clk);
+    for (int b = 0; b < 3; b++)
+      incr_beat(word[64 * b +: 64], 1'b0);
+    incr_stop();
+    while (cycle < target - 1)
+      @(posedge core_clk);
+    incr_beat(word[255:192], 1'b1);
+    incr_stop();
+    accept = incr_accept_cycle;
+    do
+      @(posedge core_clk);
+    while (incr_axis_tready !== 1'b1);
+    ready = cycle;
+    if (ready - accept - 1 > FENCE_WAIT_MAX)
+      report_error($sformatf("incr_axis_tready stayed low for %0d cycles after a record",
+                             ready - accept - 1));
+  endtask
+
+  // Find cycle 0 of a slot from the word-1 fence. Probe records repeat a
+  // channel's newest word, so they change nothing. A record held by the fence
+  // lets the stream go on at cycle 52 of its slot, and one that is not held
+  // after record_gap cycles. The slot and block come from the records that the
+  // window sends: those of slot s - 1 arrive after cycle 0 of slot s, and slot
+  // 0 follows the records of slot 10. The dump stream must be ready.
+  task automatic find_slot_frame(int probe_channel);
+    bit [255:0] word;
+    longint accept;
+    longint ready;
+    longint held_ready;
+    int normal;
+    int tries;
+    word = scoreboard.history[probe_channel].words[scoreboard.history[probe_channel].words.size() - 1];
+    held_ready = -1;
+    normal = 0;
+    tries = 0;
+    while ((held_ready < 0 || normal < 2) && tries < 200) begin
+      send_record(word, 4, 0);
+      accept = incr_accept_cycle;
+      do
+        @(posedge core_clk);
+      while (incr_axis_tready !== 1'b1);
+      ready = cycle;
+      if (ready - accept - 1 > FENCE_WAIT_MAX)
+        report_error($sformatf("incr_axis_tready stayed low for %0d cycles after a record",
+                               ready - accept - 1));
+      if (ready - accept >= 8) begin
+        if (held_ready < 0)
+          held_ready = ready;
+      end else begin
+        if (record_gap < 0 || ready - accept < record_gap)
+          record_gap = ready - accept;
+        normal++;
+      end
+      tries++;
+      incr_idle(urange(4, 12));
+    end
+    if (held_ready < 0 || record_gap < 0) begin
+      report_error("no record was held by the word-1 fence");
+      frame_origin = cycle;
+      frame_slot = SLOTS;
+      frame_block = newest_dump_block + 1;
+      return;
+    end
+    frame_origin = held_ready - (record_gap - 2) - FENCE_WRITE;
+
+    while (cycle < frame_origin + 400)
+      @(posedge core_clk);
+    if (last_dump_cycle > frame_origin) begin
+      frame_slot = last_dump_slot + 1;
+      frame_block = last_dump_block;
+    end else begin
+      frame_slot = 0;
+      frame_block = last_dump_block + 1;
+      if (last_dump_slot != SLOTS - 1)
+        report_error($sformatf("no records in the window before cycle %0d, yet slot %0d sent the last ones",
+                               frame_origin, last_dump_slot));
+    end
+    if (verbose)
+      $display("[%0t] slot %0d of block %0d starts at cycle %0d, records continue %0d cycles after their last beat",
+               $time, frame_slot, frame_block, frame_origin, record_gap);
+  endtask
+
+  function automatic longint slot_start(int slot);
+    return frame_origin + longint'(slot - frame_slot) * SLOT_CYCLES;
   endfunction
 
   // Tests
@@ -982,14 +1120,17 @@ module aldeburgh_corr_tb;
     end
   endtask
 
-  // Sustained load: every channel on, records rewritten all the time, light
-  // back-pressure on the dump stream
+  // Run workload: every channel on over many blocks, records rewritten all
+  // the time, light back-pressure on the dump stream. Block k holds samples
+  // 1024k to 1024k + 1023 of epoch k, so its records must leave after the
+  // lanes have sent that epoch and within one more epoch of it.
   task automatic test_workload();
     int blocks;
     int latency;
     int spread;
+    int late;
     bit stop_load;
-    blocks = 8;
+    blocks = 12;
     void'($value$plusargs("blocks=%d", blocks));
     source.case_epochs = CASE_EPOCHS;
     check_model_against_cases();
@@ -1018,6 +1159,20 @@ module aldeburgh_corr_tb;
     for (int k = 0; k < blocks; k++)
       if (scoreboard.block_source.exists(k) && scoreboard.block_source[k] != k)
         report_error($sformatf("block %0d correlated source %0d", k, scoreboard.block_source[k]));
+
+    late = 0;
+    for (int k = 0; k < blocks; k++) begin
+      if (!block_first_arrival.exists(k) || !epoch_sent.exists(k)) begin
+        report_error($sformatf("no time for block %0d against epoch %0d", k, k));
+        continue;
+      end
+      if (block_first_arrival[k] < epoch_sent[k] || block_last_arrival[k] > epoch_sent[k] + BLOCK_CYCLES + 400)
+        report_error($sformatf("records of block %0d (stamp %0d) arrived from cycle %0d to %0d, the lanes sent epoch %0d by cycle %0d",
+                               k, 1024 * k + 1023, block_first_arrival[k], block_last_arrival[k], k, epoch_sent[k]));
+      if (block_last_arrival[k] - epoch_sent[k] > late)
+        late = int'(block_last_arrival[k] - epoch_sent[k]);
+    end
+    $display("blocks 0 to %0d, last record at most %0d cycles after its epoch was sent", blocks - 1, late);
     check_limits(latency, spread);
     check_drops();
     $display("records checked %0d, matched %0d, compared with the case file %0d",
@@ -1113,29 +1268,29 @@ module aldeburgh_corr_tb;
   endtask
 
   bit remainder_done;
+  int unwritten [$];
 
-  // Core reset alone, cutting a record on each stream
-  task automatic test_core_reset();
-    bit [255:0] word;
-    bit [15:0] value;
-    bring_up(0);
-    wait_block(1, CHANNELS);
-
-    word = random_word1(7);
+  // Core reset with a record cut on the increment stream. Its first two beats
+  // go in before the reset and the other two wait on the stream through it,
+  // so they arrive afterwards as a short record.
+  task automatic cut_reset(bit [255:0] word, longint clear_cycle);
     incr_beat(word[63:0], 1'b0);
     incr_beat(word[127:64], 1'b0);
     incr_stop();
 
-    // Wait for a dump header to be taken, then reset in that cycle
-    dump_ready_percent = 100;
-    do
-      @(posedge core_clk);
-    while (!(dump_axis_tvalid && dump_axis_tready && dump_beats.size() == 0));
-    #(0.2);
+    // The core is cleared on the third edge after the port falls
+    if (clear_cycle < 0) begin
+      do
+        @(posedge core_clk);
+      while (!(dump_axis_tvalid && dump_axis_tready && dump_beats.size() == 0));
+    end else begin
+      while (cycle < clear_cycle - 3)
+        @(posedge core_clk);
+    end
+    #(0.05 + real'($urandom % 700) / 1000.0);
     core_rst_n = 1'b0;
     repeat (3) @(posedge core_clk);
 
-    // The rest of the record waits on the stream through the reset
     remainder_done = 0;
     fork
       begin
@@ -1153,20 +1308,63 @@ module aldeburgh_corr_tb;
     while (!remainder_done)
       @(posedge core_clk);
     for (int c = 0; c < CHANNELS; c++)
-      write_word1(channel_word[c], 1);
-    wait_block(1, CHANNELS);
+      if (!(c inside {unwritten}))
+        write_word1(channel_word[c], 1);
+    wait_block(1, CHANNELS - unwritten.size());
+    wait_block(2, 1);
     close_blocks();
-    if (dump_cuts != 1)
-      report_error($sformatf("%0d cut dump records seen, expected 1", dump_cuts));
-    if (!scoreboard.block_matched.exists(0) || scoreboard.block_matched[0] != CHANNELS)
-      report_error("block 0 after the core reset is not correct");
+  endtask
+
+  task automatic check_after_reset(string what);
+    bit [15:0] value;
+    for (int k = 0; k <= 1; k++)
+      if (!scoreboard.block_matched.exists(k) || scoreboard.block_matched[k] != CHANNELS - unwritten.size())
+        report_error($sformatf("block %0d after %s is not correct", k, what));
     repeat (60) @(posedge ring_clk);
-    expect_register(REG_INCR_DROPS, 1, "INCR_DROPS after a cut record");
-    expect_register(REG_ALIGN_LOSS, 0, "ALIGN_LOSS after core reset");
+    expect_register(REG_INCR_DROPS, 1, $sformatf("INCR_DROPS after %s", what));
+    expect_register(REG_ALIGN_LOSS, 0, $sformatf("ALIGN_LOSS after %s", what));
     ring_read(REG_STATUS, value);
     if (value[5:0] != 6'b101111)
-      report_error($sformatf("STATUS reads %h while running", value));
+      report_error($sformatf("STATUS reads %h after %s", value, what));
     check_drops();
+  endtask
+
+  // Run core_reset: a core reset as a dump header is taken, then one in the
+  // middle of each tile engine's part of the state window. Both tiles run one
+  // schedule, so engines j and j + 3 are cut together. After the second reset
+  // the first and last channel of each tile are left unwritten, and the clear
+  // must have disabled them.
+  task automatic test_core_reset();
+    int offset;
+    int slot;
+    bring_up(0);
+    dump_ready_percent = 100;
+    wait_block(1, CHANNELS);
+
+    cut_reset(random_word1(7), -1);
+    check_after_reset("a reset during a dump record");
+
+    for (int engine = 0; engine < TILE_ENGINES; engine++) begin
+      wait_block(newest_dump_block + 1, CHANNELS);
+      find_slot_frame(SLOTS - 1);
+      slot = frame_slot + 1;
+      if (slot >= SLOTS) begin
+        wait_block(newest_dump_block + 1, CHANNELS);
+        find_slot_frame(SLOTS - 1);
+        slot = frame_slot + 1;
+      end
+      offset = WINDOW_FIRST + ENGINE_STEP * engine + urange(2, 22);
+      $display("core reset at cycle %0d of slot %0d, in engine %0d's transfer", offset, slot, engine);
+      unwritten.delete();
+      if (engine == 1)
+        unwritten = '{0, TILE_CHANNELS - 1, TILE_CHANNELS, CHANNELS - 1};
+      cut_reset(random_word1(7), slot_start(slot) + offset);
+      check_after_reset($sformatf("a reset in engine %0d's transfer", engine));
+    end
+    unwritten.delete();
+
+    if (dump_cuts != dump_cuts_expected || dump_cuts == 0)
+      report_error($sformatf("%0d cut dump records seen, expected %0d", dump_cuts, dump_cuts_expected));
   endtask
 
   function automatic int lane_epoch(int lane);
@@ -1311,12 +1509,13 @@ module aldeburgh_corr_tb;
     $display("dropped records per queue: %0d %0d", scoreboard.missing[0], scoreboard.missing[1]);
     check_drops();
 
-    // Fill both queues, then let single beats out, each a little over a slot
-    // apart. Each beat frees one entry of the queue whose record is being
-    // sent, so that queue is offered records at 127, 126, 125, 124 and 123
-    // entries used and takes the last one into its last free entry.
+    // Fill both queues with three records a slot until 125 entries are used,
+    // then let single beats out, each a little over a slot apart. Each beat
+    // frees one entry of the queue whose record is being sent, so that queue
+    // is offered records with three, four and five entries free and takes a
+    // record only into the last five.
     dump_hold = 1;
-    repeat (8 * SLOT_CYCLES) @(posedge core_clk);
+    repeat (9 * SLOT_CYCLES) @(posedge core_clk);
     for (int beat = 0; beat < 12; beat++) begin
       dump_hold = 0;
       @(posedge core_clk);
@@ -1346,6 +1545,7 @@ module aldeburgh_corr_tb;
     bit [15:0] losses_before;
     bit [15:0] losses_after;
     int first_block;
+    int held_epoch [3];
     rounds = 12;
     void'($value$plusargs("rounds=%d", rounds));
     bring_up_skew = 4;
@@ -1376,6 +1576,41 @@ module aldeburgh_corr_tb;
       if (scoreboard.block_matched.exists(k) && scoreboard.block_matched[k] != CHANNELS)
         report_error($sformatf("only %0d records of block %0d match", scoreboard.block_matched[k], k));
     $display("gaps: %0d rounds, blocks %0d to %0d checked", rounds, first_block, scoreboard.processed);
+    check_drops();
+
+    // Holds longer than a buffer absorbs, one lane's buffer at a time. The
+    // other two lanes hold back 18 samples, so this lane's buffer runs full,
+    // and a little later this lane holds back 18 samples too, so the skew
+    // ends as it began. The lane has lost samples of the epoch all the same,
+    // so the next marker must cost alignment, and the epoch must never reach
+    // the engines with samples out of place.
+    for (int l = 0; l < 3; l++) begin
+      held_epoch[l] = lane_epoch(l) + 1;
+      wait_lane_index(l, longint'(held_epoch[l]) * SAMPLES + urange(200, 300));
+      ring_read(REG_ALIGN_LOSS, losses_before);
+      for (int other = 0; other < 3; other++)
+        if (other != l)
+          repeat (18) hold_sample(other);
+      wait_lane_index(l, lane_index(l) + 60);
+      repeat (18) hold_sample(l);
+      wait_lane_index(l, longint'(held_epoch[l] + 1) * SAMPLES + 300);
+      ring_read(REG_ALIGN_LOSS, losses_after);
+      if (losses_after == losses_before)
+        report_error($sformatf("ALIGN_LOSS did not count the samples lost to lane %0d's full buffer", l));
+      if (verbose)
+        $display("[%0t] lane %0d ran full in epoch %0d, ALIGN_LOSS %0d to %0d", $time, l, held_epoch[l],
+                 losses_before, losses_after);
+      wait_lane_index(l, longint'(held_epoch[l] + 4) * SAMPLES + 300);
+    end
+    wait_blocks(2);
+    close_blocks();
+    for (int l = 0; l < 3; l++) begin
+      if (epoch_used(held_epoch[l]))
+        report_error($sformatf("epoch %0d, with samples lost to lane %0d's full buffer, reached the engines",
+                               held_epoch[l], l));
+      if (!epoch_used(held_epoch[l] + 3))
+        report_error($sformatf("epoch %0d after lane %0d ran full was not correlated", held_epoch[l] + 3, l));
+    end
     check_drops();
   endtask
 
@@ -1409,20 +1644,26 @@ module aldeburgh_corr_tb;
     check_drops();
   endtask
 
-  // Malformed records, the edge channels of every memory, a disabled channel
+  // The first and last channel of each tile (entries 0 and 32 of all four
+  // channel-state memories), malformed records, words 1 for channels 66 and
+  // 127, and a disabled channel. A word 1 past the last channel that is
+  // written anyway puts its own channel number into the records of whichever
+  // channel it lands on.
   task automatic test_records();
     bit [255:0] word;
-    int edges [8] = '{0, 21, 22, 43, 44, 65, 66, 87};
+    int edges [4] = '{0, TILE_CHANNELS - 1, TILE_CHANNELS, CHANNELS - 1};
+    int beyond [2] = '{CHANNELS, 127};
     bring_up(0);
     wait_block(1, CHANNELS);
 
     foreach (edges[i]) begin
       word = random_word1(edges[i]);
+      word[161:157] = 5'(i);
       channel_word[edges[i]] = word;
       write_word1(word, 0);
     end
 
-    word = channel_word[33];
+    word = channel_word[TILE_CHANNELS];
     word[7] = 1'b0;
     write_word1(word, 0);
 
@@ -1430,102 +1671,110 @@ module aldeburgh_corr_tb;
     write_word1(random_word1(6), 0);
     send_record(random_word1(4), 5, 1);
     write_word1(random_word1(6), 0);
-    word = random_word1(5);
-    word[6:0] = 7'd90;
-    send_record(word, 4, 1);
-    word = random_word1(127 - 88);
-    word[6:0] = 7'd127;
-    send_record(word, 4, 1);
+    foreach (beyond[i])
+      send_record(random_word1(beyond[i]), 4, 1);
     write_word1(random_word1(6), 0);
     wait_blocks(2);
 
-    word = random_word1(33);
+    word = random_word1(TILE_CHANNELS);
     write_word1(word, 0);
-    wait_blocks(2);
+    wait_blocks(3);
     close_blocks();
     repeat (60) @(posedge ring_clk);
     expect_register(REG_INCR_DROPS, 4, "INCR_DROPS after four bad records");
     foreach (edges[i])
       if (scoreboard.word1_used[edges[i]] == 1)
         report_error($sformatf("new word of channel %0d never took effect", edges[i]));
+    for (int k = scoreboard.processed - 1; k <= scoreboard.processed; k++)
+      if (!scoreboard.block_checked.exists(k) || scoreboard.block_checked[k] == 0)
+        report_error($sformatf("no records checked in block %0d after the bad records", k));
     check_drops();
   endtask
 
-  // Word-1 writes timed around their channel's load
+  // Run load_race: word-1 records whose last beat lands around the fence and
+  // around each engine's load read, in both tiles. A record for channel c
+  // accepted before cycle 24 of slot c mod 11 reaches that load, and a later
+  // one the next block's. Records accepted in cycles 24 to 49 are held until
+  // cycle 52, others go on after record_gap cycles.
   task automatic test_load_race();
-    int slot;
-    int offsets [8] = '{-300, -120, -40, -12, 0, 12, 60, 300};
-    int planned [8];
-    int engine_of [8];
-    longint accept [3][8];
-    int version [3][8];
-    int block [3];
-    longint load;
+    int rounds;
+    int index;
+    int engine;
+    int load;
+    int offset;
+    int channel;
     bit [255:0] word;
-    int first;
-    int last;
+    longint accept;
+    longint ready;
+    bit held;
+    int tried_channel [$];
+    int tried_offset [$];
+    int tried_block [$];
+    int tried_version [$];
     int used;
-    longint latest_before;
-    longint earliest_after;
+    int expected;
+    rounds = 3;
+    void'($value$plusargs("rounds=%d", rounds));
     bring_up(0);
     dump_ready_percent = 100;
     wait_block(1, CHANNELS);
-    slot = 4;
-    for (int round = 0; round < 3; round++) begin
-      while (!(block_dump_count.exists(block_estimate_index) && block_dump_count[block_estimate_index] > 80))
-        @(posedge core_clk);
-      block[round] = block_estimate_index + 1;
-      load = block_start_estimate + BLOCK_CYCLES + slot * SLOT_CYCLES;
-      for (int i = 0; i < 8; i++) begin
-        engine_of[i] = (i + 3 * round) % 8;
-        planned[i] = offsets[i];
+    index = 0;
+    for (int round = 0; round < rounds; round++) begin
+      find_slot_frame(round);
+      for (int slot = frame_slot + 1; slot < SLOTS; slot++) begin
+        engine = index % ENGINES;
+        load = LOAD_READ + ENGINE_STEP * (engine % TILE_ENGINES);
+        case (index % 11)
+          0: offset = -100;
+          1: offset = FENCE_FIRST - 2;
+          2: offset = FENCE_FIRST - 1;
+          3: offset = FENCE_FIRST;
+          4: offset = FENCE_FIRST + 1;
+          5: offset = load - 1;
+          6: offset = load;
+          7: offset = load + 1;
+          8: offset = FENCE_LAST;
+          9: offset = FENCE_LAST + 1;
+          default: offset = 60;
+        endcase
+        index++;
+        channel = SLOTS * engine + slot;
+        word = random_word1(channel);
+        word[161:157] = 5'd0;
+        record_at(word, slot_start(slot) + offset, accept, ready);
+        held = (ready - accept != record_gap);
+        if (accept != slot_start(slot) + offset)
+          report_error($sformatf("record for slot %0d cycle %0d was taken at cycle %0d", slot, offset,
+                                 accept - slot_start(slot)));
+        else if (held != (offset >= FENCE_FIRST && offset <= FENCE_LAST))
+          report_error($sformatf("record taken at slot cycle %0d was %s", offset, held ? "held" : "not held"));
+        else if (held && ready - (record_gap - 2) != slot_start(slot) + FENCE_WRITE)
+          report_error($sformatf("record taken at slot cycle %0d was held until cycle %0d", offset,
+                                 ready - (record_gap - 2) - slot_start(slot)));
+        scoreboard.write_word1(channel, word, frame_block, frame_block + 1);
+        tried_channel.push_back(channel);
+        tried_offset.push_back(offset);
+        tried_block.push_back(frame_block);
+        tried_version.push_back(scoreboard.history[channel].words.size() - 1);
       end
-      for (int i = 0; i < 8; i++) begin
-        while (cycle < load + planned[i] - 4)
-          @(posedge core_clk);
-        word = random_word1(SLOTS * engine_of[i] + slot);
-        word[161:157] = 0;
-        send_record(word, 4, 0);
-        accept[round][engine_of[i]] = incr_accept_cycle - load;
-        word1_effect(SLOTS * engine_of[i] + slot, incr_accept_cycle, first, last);
-        if (first == last && (incr_accept_cycle - load) > -250 && (incr_accept_cycle - load) < 250) begin
-          first = block[round];
-          last = block[round] + 1;
-        end
-        scoreboard.write_word1(SLOTS * engine_of[i] + slot, word, first, last);
-        version[round][engine_of[i]] = scoreboard.history[SLOTS * engine_of[i] + slot].words.size() - 1;
-      end
-      wait_block(block[round] + 1, CHANNELS);
+      wait_block(frame_block + 1, CHANNELS);
     end
     wait_blocks(1);
     close_blocks();
 
-    // Later writes never take effect earlier; far ones follow the rule
-    latest_before = -100000;
-    earliest_after = 100000;
-    for (int e = 0; e < 8; e++) begin
-      int channel;
-      channel = SLOTS * e + slot;
-      for (int round = 0; round < 3; round++) begin
-        used = scoreboard.history[channel].first_use.exists(version[round][e])
-             ? scoreboard.history[channel].first_use[version[round][e]] - block[round] : -1;
-        $display("load race: engine %0d round %0d accepted %0d cycles from the load estimate, used from block +%0d",
-                 e, round, accept[round][e], used);
-        if (used < 0 || used > 1)
-          report_error($sformatf("write to channel %0d took effect %0d blocks later", channel, used));
-        if (accept[round][e] < -200 && used != 0)
-          report_error($sformatf("write to channel %0d well before its load missed it", channel));
-        if (accept[round][e] > 200 && used != 1)
-          report_error($sformatf("write to channel %0d after its load reached it", channel));
-        if (used == 0 && accept[round][e] > latest_before)
-          latest_before = accept[round][e];
-        if (used == 1 && accept[round][e] < earliest_after)
-          earliest_after = accept[round][e];
-      end
+    foreach (tried_channel[i]) begin
+      channel = tried_channel[i];
+      expected = (tried_offset[i] < FENCE_FIRST) ? 0 : 1;
+      used = scoreboard.history[channel].first_use.exists(tried_version[i])
+           ? scoreboard.history[channel].first_use[tried_version[i]] - tried_block[i] : -1;
+      $display("load race: channel %0d (engine %0d), last beat at slot cycle %0d, used from block +%0d",
+               channel, channel / SLOTS, tried_offset[i], used);
+      if (used != expected)
+        report_error($sformatf("record for channel %0d taken at slot cycle %0d took effect in block +%0d, expected +%0d",
+                               channel, tried_offset[i], used, expected));
     end
-    if (latest_before >= earliest_after)
-      report_error($sformatf("a write %0d cycles from the load missed it but one at %0d reached it",
-                             earliest_after, latest_before));
+    if (tried_channel.size() < 2 * rounds)
+      report_error($sformatf("only %0d records were timed", tried_channel.size()));
     check_drops();
   endtask
 
@@ -1606,6 +1855,28 @@ module aldeburgh_corr_tb;
     check_drops();
   endtask
 
+  // Runs of the design file and the cases they cover
+  //   workload     66 channels in every block over twelve blocks, stamps against
+  //                the time the lanes sent each epoch, correction latency and
+  //                exit spread (the FIGURE lines), the block-end assertion in
+  //                the sequencer at every block
+  //   reset_sweep  twenty full resets with new lane phases and skews of up to
+  //                eight samples, one bank address per epoch sample, each
+  //                correction against its own group
+  //   core_reset   core reset alone, cutting a record on each stream, then once
+  //                in each tile engine's part of the state window
+  //   lane_reset   each lane reset alone while aligned
+  //   lane_marker  a lane reset across its marker, each lane in turn
+  //   slip         one-sample slips, late and early
+  //   dump_full    dump queue overflow and the last free entries
+  //   records      the first and last channel of each tile and memory (0, 32,
+  //                33, 65), words 1 for channels 66 and 127, malformed records,
+  //                a disabled channel
+  //   load_race    word-1 records against the fence and each engine's load
+  //   ring_reset   ring reset alone, a ring write during a pending copy
+  //   gaps         lanes that hold single samples back, then holds longer than
+  //                a buffer absorbs, which run each lane's buffer full in turn
+  //   defer        a commit in the last 128 cycles of a blank block
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1630,7 +1901,11 @@ module aldeburgh_corr_tb;
     string name;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
-    limit_ns = (name == "reset_sweep") ? 1_200_000 : 300_000;
+    case (name)
+      "reset_sweep": limit_ns = 1_200_000;
+      "core_reset": limit_ns = 800_000;
+      default: limit_ns = 400_000;
+    endcase
     void'($value$plusargs("limit_ns=%d", limit_ns));
     #(real'(limit_ns));
     report_error("watchdog: the test did not finish");

@@ -5,8 +5,11 @@ package corr_model_pkg;
 
   localparam int SAMPLES = 1024;
   localparam int GROUPS = 64;
-  localparam int CHANNELS = 88;
+  localparam int ENGINES = 6;
   localparam int SLOTS = 11;
+  localparam int CHANNELS = ENGINES * SLOTS;
+  localparam int TILE_ENGINES = 3;
+  localparam int TILE_CHANNELS = TILE_ENGINES * SLOTS;
 
   localparam int COS_TABLE [16] = '{7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1, 1, 4, 6, 7};
   localparam int SIN_TABLE [16] = '{1, 4, 6, 7, 7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1};

@@ -475,7 +475,7 @@ package corr_scoreboard_pkg;
           report_error($sformatf("channel %0d sent a record for block %0d but was not due", c, block));
         if (have[c] < 0 && result.dump) begin
           engine = c / SLOTS;
-          missing[engine / 4]++;
+          missing[engine / TILE_ENGINES]++;
           if (!allow_missing)
             report_error($sformatf("record of channel %0d for block %0d is missing", c, block));
         end

@@ -22,18 +22,18 @@ lane0.hex .. lane2.hex 9,216 x 18  lane word of sample ``n`` of epoch ``j`` at
                                    ``n`` = 0)
 ring_writes.hex        10 x 24     ``{address[7:0], data[15:0]}`` in write
                                    order, ``CONTROL`` (RUN = 1) last
-incr_records.hex       352 x 64    beat ``b`` of channel ``c``'s increment
+incr_records.hex       264 x 64    beat ``b`` of channel ``c``'s increment
                                    record at line ``4*c + b`` (``tlast`` on
                                    ``b`` = 3)
 corrections.hex        512 x 64    history entry ``{ph_2, ph_1, ph_0, e}`` of
                                    group ``g`` of epoch ``j`` at line
                                    ``64*j + g``
-dumps.hex              3,520 x 64  record of channel ``c`` in block ``k``,
+dumps.hex              2,640 x 64  record of channel ``c`` in block ``k``,
                                    beat ``b`` (0 is the header) at line
-                                   ``5*(88*k + c) + b``, every block normal
-dumps_blank.hex        28,160 x 64 as dumps.hex for eight cases: in case ``x``
+                                   ``5*(66*k + c) + b``, every block normal
+dumps_blank.hex        21,120 x 64 as dumps.hex for eight cases: in case ``x``
                                    block ``x`` is blank and the others are
-                                   normal, line ``5*(88*(8*x + k) + c) + b``
+                                   normal, line ``5*(66*(8*x + k) + c) + b``
 =====================  ==========  =============================================
 
 A record slot whose five words are all zero means that the channel sends no
@@ -142,7 +142,7 @@ def satellites():
         dict(channel=29, band=0, code=ca_code_fields(23), doppler=0.0047, rate=CA_RATE, amplitude=16),
         dict(channel=45, band=1, code=lfsr_a, doppler=0.0166, rate=CA_RATE, amplitude=20),
         dict(channel=60, band=2, code=lfsr_b, doppler=-0.0159, rate=L5_RATE, amplitude=20),
-        dict(channel=78, band=3, code=lfsr_c, doppler=0.0088, rate=L5_RATE, amplitude=16),
+        dict(channel=65, band=3, code=lfsr_c, doppler=0.0088, rate=L5_RATE, amplitude=16),
     ]
 
 
@@ -181,6 +181,7 @@ def channel_words(rng, sats):
     configs[9] = replace(configs[9], code_incr=MASK24)
     configs[13] = replace(configs[13], dump_period=2)
     configs[57] = replace(configs[57], dump_period=3)
+    configs[32] = replace(configs[32], dump_period=1)
     configs[40] = replace(configs[40], enable=0)
     return [config.pack() for config in configs]
 
@@ -265,7 +266,7 @@ def top_scenario():
               [entry.pack() for history in normal.history for entry in history],
               "History entry {ph_2, ph_1, ph_0, e} of group g of epoch j at line 64*j + g.")
     write_hex("dumps.hex", 64, record_words(normal.records),
-              "Record beat b of channel c in block k at line 5*(88*k + c) + b, all blocks normal.",
+              f"Record beat b of channel c in block k at line 5*({CHANNELS}*k + c) + b, all blocks normal.",
               "Five zero words mean no record.")
 
     blank_words = []
@@ -274,7 +275,7 @@ def top_scenario():
         blank_words += record_words(blanked.records)
     write_hex("dumps_blank.hex", 64, blank_words,
               "Case x has block x blank: record beat b of channel c in block k at line",
-              "5*(88*(8*x + k) + c) + b. Five zero words mean no record.")
+              f"5*({CHANNELS}*(8*x + k) + c) + b. Five zero words mean no record.")
 
     errors = [entry.error for history in normal.history for entry in history]
     dumped = sum(record is not None for block in normal.records for record in block)
@@ -416,9 +417,12 @@ def engine_basic(rng, pool):
 
 def engine_states(rng, pool):
     """Random loaded states, including restarts, disabled and wrapping counts."""
+    # The engine only copies the channel number into its header. Numbers are
+    # drawn from 0 to 87 as for the eight-engine top, so these slots stay the
+    # ones the engine was signed off with.
     slots = SlotList(pool)
     for index in range(30):
-        config = random_word1(rng, int(rng.integers(0, CHANNELS)),
+        config = random_word1(rng, int(rng.integers(0, 88)),
                               dump_period=int(rng.choice([0, 0, 1, 3, 31])))
         state = random_word0(rng, config)
         if index % 6 == 0:
