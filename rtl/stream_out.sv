@@ -113,60 +113,57 @@ module stream_out (
     last_stage   <= beat == 3'(RECORD_BEATS - 1);
   end
 
-  // Output buffer. It sits beside the queues and is their capture register,
-  // and each entry takes one of four sources under one-hot selects.
+  // Output buffer. It sits beside the queues and is their capture register.
+  // Each entry's next value is formed for both outcomes of the port's
+  // handshake, and tready only picks between them at the flop. That keeps
+  // the input budget for one AND and the select tree, since tready reaches
+  // all 195 entry bits.
   logic [64:0] entry [ENTRIES];
-  logic [64:0] from_queue_0;
-  logic [64:0] from_queue_1;
+  logic [64:0] from_queue;
   logic        push;
   logic        pop;
-  logic [1:0]  kept;
 
-  assign from_queue_0 = {last_stage, queue_rdata_0};
-  assign from_queue_1 = {last_stage, queue_rdata_1};
-  assign push         = read_stage;
-  assign pop          = dump_axis_tvalid && dump_axis_tready;
-  assign kept         = occupied - {1'b0, pop};
+  assign from_queue = {last_stage, source_stage ? queue_rdata_1 : queue_rdata_0};
+  assign push       = read_stage;
+  assign pop        = dump_axis_tvalid && dump_axis_tready;
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
-    logic        fill;
-    logic        take_0;
-    logic        take_1;
-    logic        shift;
-    logic        hold;
+    logic [64:0] stay;
+    logic [64:0] advance;
     logic [64:0] next;
 
-    assign fill   = push && kept == 2'(index);
-    assign take_0 = fill && !source_stage;
-    assign take_1 = fill && source_stage;
-    assign hold   = !fill && !pop;
-
     if (index < ENTRIES - 1) begin : g_next
-      assign shift = !fill && pop;
-      assign next  = entry[index+1];
+      assign next = entry[index+1];
     end else begin : g_top
-      assign shift = 1'b0;
-      assign next  = '0;
+      assign next = '0;
     end
+
+    assign stay    = (push && occupied == 2'(index)) ? from_queue : entry[index];
+    assign advance = (push && occupied == 2'(index + 1)) ? from_queue : next;
 
     // The last flag is cleared by reset, so tlast is known from the first
     // cycle even though the data bits are not.
     always_ff @(posedge clk) begin
-      entry[index] <= ({65{hold}} & entry[index]) | ({65{shift}} & next)
-                    | ({65{take_0}} & from_queue_0) | ({65{take_1}} & from_queue_1);
+      entry[index] <= pop ? advance : stay;
       if (!rst_n) begin
         entry[index][64] <= 1'b0;
       end
     end
   end
 
+  logic [1:0] occupied_stay;
+  logic [1:0] occupied_advance;
+
+  assign occupied_stay    = occupied + {1'b0, push};
+  assign occupied_advance = occupied - {1'b0, !push};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupied         <= '0;
       dump_axis_tvalid <= 1'b0;
     end else begin
-      occupied         <= kept + {1'b0, push};
-      dump_axis_tvalid <= (kept + {1'b0, push}) != 2'd0;
+      occupied         <= pop ? occupied_advance : occupied_stay;
+      dump_axis_tvalid <= pop ? occupied_advance != 2'd0 : occupied_stay != 2'd0;
     end
   end
 
