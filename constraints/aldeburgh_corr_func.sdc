@@ -66,7 +66,7 @@ set_output_delay {*}$ring -max 9000 [get_ports {ring_out_data[*] ring_out_valid}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # Scan ports
-# Chains 0 to 11 run on core_clk (one per engine, four for the top), 12 to 14
+# Chains 0 to 11 run on core_clk (one per engine, six for the top), 12 to 14
 # on the lane clocks and 15 on ring_clk. With the scan enable low these ports
 # carry no function, so each takes 45% of its chain's clock period either way.
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {

@@ -5,7 +5,7 @@ Aldeburgh-CORR is the correlator core of a geodetic reference-station
 receiver. Three band PHYs (L1/E1/B1, L2, L5/E5) deliver 8-bit I/Q samples at
 100 Msps. The block aligns the three lanes on their epoch markers, stores each
 1,024-sample epoch in double-buffered sample banks, and correlates every epoch
-against 88 channels in eight time-multiplexed engines at 1.2 GHz. A tone
+against 66 channels in six time-multiplexed engines at 1.2 GHz. A tone
 tracker measures the common sampling-clock timing error of each 16-sample
 group from a reference tone present in every band, and each engine removes
 that error from its carrier phase. Firmware closes the tracking loops through
@@ -32,7 +32,7 @@ Every module sits in its own file under ``rtl/``, named after the module.
      - all
      - top level: reset synchronizers, memories, broadcast registers
    * - ``corr_engine``
-     - 8
+     - 6
      - core
      - hardened partition: NCOs, wipe-off, early/prompt/late sums
    * - ``lane_rx``
@@ -62,7 +62,8 @@ Every module sits in its own file under ``rtl/``, named after the module.
    * - ``chan_mgr``
      - 1
      - core
-     - increment records, state ports, dump collector and queues, stream out
+     - increment records, a state port and a dump collector per tile, dump
+       queues, stream out
    * - ``ring_node``
      - 1
      - ring and core
@@ -184,18 +185,135 @@ Block schedule
 
 ``block_seq`` starts a block at each commit, or at a blank timeout, and runs
 11 slots of 1,088 cycles. In each slot the first 64 cycles serve the state
-ports (saves and dumps of the previous slot, then loads), and 1,024 cycles
+ports (dumps and saves of the previous slot, then loads), and 1,024 cycles
 carry samples. A last save window after slot 10 ends the block at cycle
 12,032, at least 128 cycles before the earliest next commit (12,288 less the
-pointer jitter). The bank reader reads one word per band every four cycles
+pointer jitter). The sequencer checks this in simulation with an immediate
+assertion at every commit that follows a committed block: that block must
+have ended at least 128 cycles before the commit swaps the sets. Commits
+after a blank block are not checked, because alignment was lost and they may
+come at any time. The bank reader reads one word per band every four cycles
 and shifts out four samples; it reads history entry ``g`` ahead of group
 ``g``.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+Each tile of three engines has one ``state_port``, which drives both of the
+tile's channel-state memories, a shared ``xfer_sel`` and a shared load bus
+(``ld_beat``, ``ld_data``) with one ``ld_valid`` per engine. In the state
+window at the start of a slot the port takes each engine's dump body and
+saved word 0 for the slot just ended, writes the saved word to memory ``2t``,
+and reads both words of the engine's next channel and sends them as eight
+beats. Served one engine after another through one path, this takes about 72
+cycles, which misses the 64-cycle window. So the port has separate save and
+load paths and overlaps its engines. Save beats shift into a 256-bit save
+chain, read words go into a separate 512-bit load register, and engine 0's
+load beats go out while engines 1 and 2 still dump and save.
+
+Engine ``j`` of a tile (0 to 2) starts at cycle ``b = 18 + 9j`` of the slot.
+Its five dump selects (body beat 3 first, for the header's sequence number
+and blank flag, then beats 0 to 3) are set in cycles ``b`` to ``b+4`` and its
+four save selects in ``b+5`` to ``b+8``. A select reaches the engine pins two
+cycles after it is set, through the port's register and the tile register,
+and the engine answers on ``xfer_data`` two cycles later. So each beat is
+captured at the port four cycles (``SHIFT_LAG``) after its select, and the
+port takes it from engine ``j`` alone. Dump beats go on to the tile's dump
+collector and save beats into the save chain. Once the fourth save beat is
+in, the port writes memory ``2t``. In the next cycle it reads memories ``2t``
+and ``2t + 1`` at the entry of the engine's next channel, and the load
+register sends the two words as beats 0 to 7 on ``ld_data`` with the
+engine's own ``ld_valid``.
+
+.. list-table:: State port access cycles, in cycles of the slot
+   :header-rows: 1
+
+   * - Access
+     - Engine 0
+     - Engine 1
+     - Engine 2
+   * - Dump selects set (7, 4, 5, 6, 7)
+     - 18 to 22
+     - 27 to 31
+     - 36 to 40
+   * - Save selects set (0 to 3)
+     - 23 to 26
+     - 32 to 35
+     - 41 to 44
+   * - Dump beats captured
+     - 22 to 26
+     - 31 to 35
+     - 40 to 44
+   * - Dump record written to the queue
+     - 25 to 29
+     - 34 to 38
+     - 43 to 47
+   * - Save beats captured
+     - 27 to 30
+     - 36 to 39
+     - 45 to 48
+   * - Save write, memory ``2t``
+     - 31
+     - 40
+     - 49
+   * - Load read, memories ``2t`` and ``2t + 1``
+     - 32
+     - 41
+     - 50
+   * - Load beats at the port output
+     - 34 to 41
+     - 43 to 50
+     - 52 to 59
+   * - Load beats at the engine pins
+     - 35 to 42
+     - 44 to 51
+     - 53 to 60
+
+Memory cycles are those in which the macro samples the access, and captured
+beats are taken at the end of the cycle shown. The channel manager's window
+counter starts at slot cycle 18, so the offsets in the RTL are these cycles
+less 18. Both tiles run the same schedule.
+
+The schedule meets these rules:
+
+* The engine's end state is valid from 16 cycles after ``slot_end``, which
+  reaches the pins at cycle 1,087 of the slot before, so from cycle 15. The
+  first select reaches an engine's input register at cycle 21.
+* Every engine's last select reaches its pins (``b+10``) before its first
+  load beat (``b+17``), so its dump and save come from its end state and
+  never from the new load.
+* Memory ``2t`` is written at 31, 40 and 49 and read at 32, 41 and 50, six
+  separate cycles. Memory ``2t + 1`` is only read in those three cycles, and
+  word-1 writes take any other cycle.
+* The load register sends an engine's last beat in cycle ``b+23`` and takes
+  the next engine's words at the end of ``b+24``, so the two never overlap.
+* Engine 2's last beat reaches its pins at cycle 60, before ``slot_start`` at
+  64. The engine takes word 1 up to the cycle before ``slot_start``.
+
+A core reset in the middle of a window clears the port, the collector and
+the engines together, and the memories are cleared afterwards, so no
+transfer survives it half done.
+
+Word-1 fence
+~~~~~~~~~~~~
+
+A word-1 write must never race a load of the same entry. Rather than compare
+entries, the channel manager holds every completed record from 8 cycles
+before the window's first load read until after its last one. A record whose
+last beat is accepted in slot cycles 24 to 49 of slots 0 to 10 is granted at
+cycle 51 and written to memory ``2t + 1`` at cycle 52. Any other record is
+granted in the cycle after its last beat and written in the next one. A
+record for channel ``c`` accepted before cycle 24 of slot ``c mod 11``
+therefore reaches that slot's load in the same block, and a later one takes
+effect in the next block. The word-1 write never meets a load in one cycle.
+``incr_axis_tready`` is low while a record waits, so the longest it stays
+low for this reason is 27 cycles (accepted at cycle 24, low from 25 to 51).
 
 Broadcast buses
 ~~~~~~~~~~~~~~~
 
 Samples, corrections and slot control leave their source through one register
-and enter each engine tile through one more, on every branch, so all eight
+and enter each engine tile through one more, on every branch, so all six
 engines see them in the same cycle. From the bank reader's capture register to
 an engine's ``samp_data`` pin is two cycles on every branch.
 
@@ -208,11 +326,12 @@ Epoch and block
 A lane delivers one sample per 10 ns and the core runs 12 cycles in that
 time, so an epoch of 1,024 samples is exactly 12,288 core cycles and a group
 of 16 samples is 192 cycles. The engines need 11 slots of 1,024 sample cycles,
-11,264 cycles in all. Each slot also needs state-port time before its samples:
-two saves of four beats, two dump reads of four beats and two loads of eight
-beats per pair, which fit in 64 cycles with the memory's one-cycle read. So a
-slot is 1,088 cycles and the block, with the last save window, ends at cycle
-12,032.
+11,264 cycles in all. Each slot also needs state-port time before its samples.
+For each of its three engines a tile's port reads a dump body of five beats
+and a save of four, writes the save, reads the next channel's two words and
+sends them as eight beats. Overlapped as in the slot schedule, this ends at
+cycle 60 of a 64-cycle window. So a slot is 1,088 cycles and the block, with
+the last save window, ends at cycle 12,032.
 
 .. list-table::
    :header-rows: 1
@@ -261,14 +380,51 @@ Clock budgets
 ~~~~~~~~~~~~~
 
 Every clock has at most 350 ps of insertion delay and 80 ps of skew, counted
-at every register and SRAM clock pin at both levels. The engine's own tree
-came out at 91 to 110 ps from its pin at the slow corner and 57 to 72 ps at
-the fast corner (run engine-8), against the 70 ps first planned, so the top
-tree must deliver the engines' clock pins about that much before its own
-registers. That leaves the top about 240 ps at the slow corner to reach the
-engine pins from the ``core_clk`` pin beside the keep-out. The SRAMs' clock pins are joined to the
-register tree after the tree is built, so that they are clocked with the
-registers around them.
+at every register and SRAM clock pin at both levels. The ``core_clk`` pin
+sits beside the keep-out in the southwest corner, while the sinks spread over
+the whole die, so most of the budget goes on distance. The SRAMs' clock pins
+are joined to the register tree after the tree is built, so that they are
+clocked with the registers around them.
+
+With six engines the outline is 244 x 196 um. We split the budget by segment
+at the slow corner, with the figures that the clock tree stage gave (run
+top-11 CTS, global-route parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Built as
+     - Slow corner (ps)
+   * - Trunk, pin to the middle of the die (174 um)
+     - three BUFx24 (SLVT) on wires of twice the width and spacing
+     - about 130
+   * - Top register tree
+     - four branch levels and the leaf, about 30 ps a stage, the last
+       branches moved to the middle of their leaves
+     - 140 to 220
+   * - Gated branches
+     - ICGx3 (SLVT) and its own two levels, padded by the tree builder to
+       the register tree
+     - as the register tree
+   * - Engine pins
+     - the tree builder's macro branch from the trunk's end
+     - 200 to 238
+   * - Engine's own tree
+     - SLVT root, one level and the leaves, 30 to 40 registers a leaf
+       (run engine-9)
+     - 88 to 106
+   * - Latest sink, both levels
+     -
+     - 352.0
+
+The trunk's wide wires have half the resistance of a plain clock wire, but
+the stage estimate does not see the width, so its 130 ps is an upper figure.
+The engine's own tree was 91 to 110 ps with LVT buffers (run engine-8). Only
+the ring pins must sit on the north edge, and the ring node's core-side
+registers cross by bounded handshakes, so the ring pins are placed at the
+west end of that edge, nearest the clock pin. The farthest sinks left are
+the L1 and L5 banks in the north corners, which the bank row fixes.
 
 IR drop
 ~~~~~~~
@@ -281,15 +437,14 @@ Floorplan
 ---------
 
 The top is a 1.25:1 rectangle, wider east to west, sized for 53% starting
-utilization as the top sees it: its own cells, the 20 SRAMs and the eight
-engine outlines over the core. The first placement (run top-3) gave a core of
-253.37 x 202.50 um at 53.4%.
+utilization as the top sees it: its own cells, the 20 SRAMs and the six
+engine outlines over the core.
 
-The outline was fixed at RTL freeze from the frozen netlist (run top-5). The
-die is 259.066 x 208.117 um (53,916.9 um2, 1.245:1) and the core inside its
-2.16 um margin is 254.718 x 203.580 um (1.251:1), at 53.6% starting
-utilization. The die area is the figure that joins the limits as
-``die_area_um2``.
+With eight engines the outline was fixed from the frozen netlist (run top-5)
+at a core of 254.718 x 203.580 um inside a 2.16 um margin. Six engines bring
+the core at 53% down to about 45,700 um2, about 239 x 191 um, and the outline
+is fixed again from the netlist at the next RTL freeze. The die area is the
+figure that joins the limits as ``die_area_um2``.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +455,8 @@ utilization. The die area is the figure that joins the limits as
      - Placement
    * - ``corr_engine`` outline
      - 44.01 x 35.42
-     - 8
-     - four tiles of two stacked engines under the bank row
+     - 6
+     - two tiles of three engines under the bank row
    * - ``fakeregfile_128x64`` (banks)
      - 8.36 x 33.60
      - 12
@@ -309,7 +464,7 @@ utilization. The die area is the figure that joins the limits as
    * - ``fakeram7_64x256`` (channel state)
      - 33.25 x 46.80
      - 4
-     - one per tile, beside its engines, pins toward them
+     - two per tile (word 0 and word 1), beside its engines, pins toward them
    * - ``fakeregfile_64x64`` (history)
      - 8.36 x 28.00
      - 2
@@ -319,12 +474,12 @@ utilization. The die area is the figure that joins the limits as
      - 2
      - east edge, beside the stream pins
 
-The two tile rows sit under the bank row with a 12 um channel down the middle
-for the broadcast buses and the clock trunk. The east tiles are mirrored so
-that both engine stacks face that channel and each channel-state memory
-faces its own engines. Narrow channels between macros and a 3 um strip along
-every memory's pin edge carry soft blockages, so global placement leaves them
-to the capture flops and to hold buffers. The macro script finds every macro
+The two tiles sit side by side under the bank row, mirrored about a central
+channel that carries the broadcast buses and the clock trunk. Each tile keeps
+its three engines and its two channel-state memories together, with the
+memories' pin edges toward the engines. Narrow channels between macros and
+a 3 um strip along every memory's pin edge carry soft blockages, so global
+placement leaves them to the capture flops and to hold buffers. The macro script finds every macro
 by its master and instance name and derives all positions from the core and
 macro sizes.
 
@@ -344,7 +499,7 @@ Pins
    * - East
      - ``incr_axis_*``, ``dump_axis_*``
    * - North
-     - ``ring_*``
+     - ``ring_*``, at the west end of the edge, nearest the ``core_clk`` pin
    * - South
      - ``core_clk`` and ``core_rst_n`` just east of the keep-out, then the test ports
 
@@ -362,12 +517,12 @@ domain.
    * - Chains
      - Domain
      - Flops each
-   * - 0 to 7
+   * - 0 to 5
      - ``core_clk``, one per engine
      - 1,093
-   * - 8 to 11
+   * - 6 to 11
      - ``core_clk``, the top's core logic
-     - about 1,310
+     - about 910
    * - 12 to 14
      - ``lane0_rclk`` to ``lane2_rclk``
      - 296
@@ -375,15 +530,40 @@ domain.
      - ``ring_clk``
      - 438
 
+The RTL wires each engine's chain to ``scan_in`` and ``scan_out`` bits 0 to
+5 and ties ``scan_out`` low on bits 6 to 15, which the flow stitches.
 ``SDFHx1`` has only a QN output, so a chain inverts at every flop. No chain
 ends on a synchronizer's first stage.
 
 RTL freeze
 ----------
 
-The RTL was frozen with the tone tracker's retiming, the last change under
-``rtl/``, once both levels had been routed and no report or failing test
-asked for another. Coverage stands at the requirement from here on and runs in
-CI. A later RTL change needs a reason from a report, a review or a failing
-test, cited in its commit.
+The RTL was first frozen with the tone tracker's retiming, once both levels
+had been routed with eight engines. It was reopened to set ``ENGINES`` to 6,
+because the first synthesis and placement counted 86,183 cells with eight
+engines (runs engine-3 and top-3) against the requirement's 53,000. Only the
+top's RTL changed: tiles of three engines, two channel-state memories per
+tile, the slot schedule above and the dump stream's output buffer, which now
+takes ``dump_axis_tready`` only at the select of each entry. The engine's RTL
+is unchanged. Its clock tree was rebuilt shallower, so it was signed off
+again.
 
+The RTL is frozen again at the commit that brought the output buffer in,
+and the outline is fixed from that netlist (run top-11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Die
+     - 244.035 x 196.092 um (47,853 um2)
+   * - Core, 2.16 um inside the die
+     - 239.706 x 191.700 um (45,952 um2)
+   * - Utilization at the start, engines and SRAMs counted as cells
+     - 53%
+
+The die area is the figure that joins the limits as ``die_area_um2``, and
+the floorplan check in CI holds the outline. Coverage stands at the
+requirement from then on and runs in CI. A later RTL change needs a reason
+from a report, a review or a failing test, cited in its commit.

@@ -33,7 +33,9 @@ LEVELS = {
         "aspect": 1.25,
         "max_layer": "M7",
         "keepout_um": 20,
-        "free_chains": ["core_clk"] * 4 + ["lane0_rclk", "lane1_rclk", "lane2_rclk", "ring_clk"],
+        "engines": 6,
+        "die_um": (244.035, 196.092),
+        "free_chains": ["core_clk"] * 6 + ["lane0_rclk", "lane1_rclk", "lane2_rclk", "ring_clk"],
         "sides": {
             "south": ["core_clk", "core_rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"],
             "west": ["lane*"],
@@ -86,7 +88,7 @@ def settings(config, names):
 def check_settings(results, level, config):
     """The settings, checked, and the values read for the database checks."""
     target = LEVELS[level]
-    names = ["CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MAX_ROUTING_LAYER", "KEEPOUT_SIZE", "SCAN_CHAINS"]
+    names = ["CORE_UTILIZATION", "CORE_ASPECT_RATIO", "DIE_AREA", "MAX_ROUTING_LAYER", "KEEPOUT_SIZE", "SCAN_CHAINS"]
     try:
         values = settings(config, names)
     except (subprocess.CalledProcessError, OSError) as error:
@@ -99,18 +101,29 @@ def check_settings(results, level, config):
         except ValueError:
             return None
 
-    utilization = number("CORE_UTILIZATION")
-    results.item("settings/utilization", utilization == target["utilization"],
-                 f"CORE_UTILIZATION is {values.get('CORE_UTILIZATION', '').strip() or 'unset'}, "
-                 f"target {target['utilization']}%")
-
-    ratio = number("CORE_ASPECT_RATIO")
-    if target["aspect"]:
-        wanted = 1 / target["aspect"]
-        results.item("settings/aspect", ratio is not None and abs(ratio - wanted) <= ASPECT_TOLERANCE * wanted,
-                     f"CORE_ASPECT_RATIO (height over width) is {ratio}, target {wanted:.3g}")
+    if target.get("die_um"):
+        die = values.get("DIE_AREA", "").split()
+        wanted = [0.0, 0.0, *target["die_um"]]
+        try:
+            frozen = len(die) == 4 and all(abs(float(a) - b) < 0.001 for a, b in zip(die, wanted))
+        except ValueError:
+            frozen = False
+        results.item("settings/die_area", frozen,
+                     f"DIE_AREA is {' '.join(die) or 'unset'}, frozen at {' '.join(f'{v:g}' for v in wanted)}")
     else:
-        results.item("settings/aspect", ratio is not None and ratio > 0, f"CORE_ASPECT_RATIO (height over width) is {ratio}")
+        utilization = number("CORE_UTILIZATION")
+        results.item("settings/utilization", utilization == target["utilization"],
+                     f"CORE_UTILIZATION is {values.get('CORE_UTILIZATION', '').strip() or 'unset'}, "
+                     f"target {target['utilization']}%")
+
+        ratio = number("CORE_ASPECT_RATIO")
+        if target["aspect"]:
+            wanted = 1 / target["aspect"]
+            results.item("settings/aspect", ratio is not None and abs(ratio - wanted) <= ASPECT_TOLERANCE * wanted,
+                         f"CORE_ASPECT_RATIO (height over width) is {ratio}, target {wanted:.3g}")
+        else:
+            results.item("settings/aspect", ratio is not None and ratio > 0,
+                         f"CORE_ASPECT_RATIO (height over width) is {ratio}")
 
     layer = values.get("MAX_ROUTING_LAYER", "").strip()
     results.item("settings/routing_layer", layer == target["max_layer"],
@@ -151,6 +164,13 @@ def check_outline(results, level, block, values):
     results.item("outline/aspect", wanted is not None and abs(aspect - wanted) <= ASPECT_TOLERANCE * wanted,
                  f"die {to_um(die.dx(), block):.2f} x {to_um(die.dy(), block):.2f} um, "
                  f"width over height {aspect:.3f}, target {wanted:.3g}" if wanted else "no aspect ratio to compare with")
+
+    if target.get("die_um"):
+        width, height = (to_um(die.dx(), block), to_um(die.dy(), block))
+        frozen_width, frozen_height = target["die_um"]
+        results.item("outline/die_area", abs(width - frozen_width) < 0.001 and abs(height - frozen_height) < 0.001,
+                     f"die {width:.3f} x {height:.3f} um ({width * height:,.0f} um2), "
+                     f"frozen at {frozen_width:.3f} x {frozen_height:.3f} um ({frozen_width * frozen_height:,.0f} um2)")
 
     core = block.getCoreArea()
     used = 0
@@ -375,8 +395,9 @@ def check_chains(results, level, block):
                      key=lambda bterm: int(re.sub(r"\D", "", bterm.getName()) or 0))
     wanted = target.get("chains") or {}
     if "free_chains" in target:
-        wanted = {f"scan_in[{bit}]": "core_clk" for bit in range(8)}
-        wanted.update({f"scan_in[{8 + index}]": domain for index, domain in enumerate(target["free_chains"])})
+        engines = target["engines"]
+        wanted = {f"scan_in[{bit}]": "core_clk" for bit in range(engines)}
+        wanted.update({f"scan_in[{engines + index}]": domain for index, domain in enumerate(target["free_chains"])})
 
     on_chain, broken, mixed, ends, lengths = {}, [], [], [], []
     for scan_out in outputs:

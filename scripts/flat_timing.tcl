@@ -11,13 +11,14 @@ array set option [list \
   top-odb "" \
   modes {func shift} \
   corners {slow fast} \
-  copies 8 \
+  copies 6 \
   setup-limit 0 \
   hold-limit 0 \
   engine-master corr_engine \
   top-design aldeburgh_corr \
   sdc-pattern constraints/aldeburgh_corr_MODE.sdc \
   out build/measure/flat \
+  estimate placement \
   platform $flow_home/platforms/asap7 \
   rc flow/scripts/parasitics.tcl]
 # The tool sessions that this script starts take none of their own, so they

@@ -24,11 +24,11 @@ export ADDITIONAL_LIBS = $(MEMORY_LIBS)
 export SYNTH_CANONICALIZE_TCL = $(STEPS)/blackbox_params.tcl
 
 # Floorplan
-# The core is 1.25:1, wider east to west. Its area follows from the
-# synthesized cells, the memories and the engine outlines at 53%.
-export CORE_UTILIZATION ?= 53
-export CORE_ASPECT_RATIO = 0.8
-export CORE_MARGIN = 2.16
+# The outline was sized at the RTL freeze for 53% of the core in the
+# synthesized cells, the memories and the engine outlines, 1.25:1 and wider
+# east to west, with a 2.16 um margin (run top-11), and is fixed from then on.
+export DIE_AREA = 0 0 244.035 196.092
+export CORE_AREA = 2.16 2.16 241.866 193.86
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(STEPS)/top_pins.tcl
@@ -48,16 +48,17 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # the fast corner, so repair_design keeps 30%.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-export SCAN_CHAINS = core_clk core_clk core_clk core_clk lane0_rclk lane1_rclk lane2_rclk ring_clk
+export SCAN_CHAINS = core_clk core_clk core_clk core_clk core_clk core_clk lane0_rclk lane1_rclk lane2_rclk ring_clk
 
 # Clock tree
-# SLVT buffers and clusters of 40 registers take one level out of the tree,
-# and post_cts.tcl lays a trunk of BUFx24 every 80 um from the core_clk pin,
-# with one more stage ahead of the engines.
+# SLVT buffers and clusters of 40 registers take one level out of the tree.
+# post_cts.tcl lays a trunk of BUFx24 every 110 um on wide wires from the
+# core_clk pin to the tree's root in the middle of the die. The engines'
+# branches take no extra stage, since their own trees are now shallower.
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 30
-export CLOCK_TRUNK = core_clk 80 1
+export CLOCK_TRUNK = core_clk 110 0
 export PRE_CTS_TCL = $(STEPS)/memory_clocks.tcl
 
 # Hold read about 8 ps worse after routing than at global route, so the top

@@ -11,7 +11,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 # Channels and margins, um
 set pin_channel 6.0
 set bank_to_tiles 8.0
-set tile_rows_gap 6.0
+set queue_gap 6.0
 set state_to_engine 8.0
 set broadcast_channel 12.0
 set engine_gap 2.16
@@ -56,7 +56,7 @@ set queues [macros_of fakeregfile_128x64 {u_queue_([0-9]+)}]
 set histories [macros_of fakeregfile_64x64 {u_hist_([0-9]+)}]
 set states [macros_of fakeram7_64x256 {u_state_([0-9]+)}]
 set engines [macros_of corr_engine {([0-9]+)}]
-foreach {group count} [list banks 12 queues 2 histories 2 states 4 engines 8] {
+foreach {group count} [list banks 12 queues 2 histories 2 states 4 engines 6] {
   if {[llength [set $group]] != $count} {
     utl::error FLW 920 "found [llength [set $group]] $group, expected $count"
   }
@@ -80,40 +80,45 @@ foreach {a b} $banks pair {0 1 2 3 4 5} {
 }
 
 # Engine tiles
-# Tile m holds engines 2m and 2m+1 stacked beside memory m, tiles 0 and 1 in
-# the south row. The east tiles are mirrored, so that both engine stacks face
-# the broadcast channel in the middle and each memory faces its engines.
+# Tile t holds engines 3t to 3t+2 stacked beside its two memories, word 0
+# (memory 2t) under word 1 (memory 2t+1), just under the bank row. The east
+# tile is mirrored, so that both engine stacks face the broadcast channel in
+# the middle and each memory faces its engines.
 lassign [size_of [lindex $engines 0]] engine_width engine_height
 lassign [size_of [lindex $states 0]] state_width state_height
-set stack_height [expr {2 * $engine_height + $engine_gap}]
-set tile_height [expr {max($stack_height, $state_height)}]
+set stack_height [expr {3 * $engine_height + 2 * $engine_gap}]
+set memory_height [expr {2 * $state_height + $engine_gap}]
+set tile_height [expr {max($stack_height, $memory_height)}]
 set tile_width [expr {$state_width + $state_to_engine + $engine_width}]
 set tiles_width [expr {2 * $tile_width + $broadcast_channel}]
 set tiles_x0 [expr {$core_x0 + ($core_x1 - $core_x0 - $tiles_width) / 2.0}]
-set north_row_y [expr {$bank_y - $bank_to_tiles - $tile_height}]
-set south_row_y [expr {$north_row_y - $tile_rows_gap - $tile_height}]
-if {$south_row_y < $core_y0 + 1.0} {
-  utl::error FLW 922 "tiles need [expr {$core_y1 - $south_row_y + 1.0 - $core_y0}] um of height, core has [expr {$core_y1 - $core_y0}]"
+set tile_y [expr {$bank_y - $bank_to_tiles - $tile_height}]
+if {$tile_y < $core_y0 + 1.0} {
+  utl::error FLW 922 "tiles need [expr {$core_y1 - $tile_y + 1.0 - $core_y0}] um of height, core has [expr {$core_y1 - $core_y0}]"
 }
 
-foreach tile {0 1 2 3} {
-  set y [expr {$tile < 2 ? $south_row_y : $north_row_y}]
-  set state [lindex $states $tile]
-  set lower [lindex $engines [expr {2 * $tile}]]
-  set upper [lindex $engines [expr {2 * $tile + 1}]]
-  set state_y [expr {$y + ($tile_height - $state_height) / 2.0}]
-  set stack_y [expr {$y + ($tile_height - $stack_height) / 2.0}]
-  if {$tile % 2 == 0} {
-    put $state $tiles_x0 $state_y MY
+set memory_y [expr {$tile_y + ($tile_height - $memory_height) / 2.0}]
+set stack_y [expr {$tile_y + ($tile_height - $stack_height) / 2.0}]
+foreach tile {0 1} {
+  if {$tile == 0} {
+    set state_x $tiles_x0
+    set state_orientation MY
     set engine_x [expr {$tiles_x0 + $state_width + $state_to_engine}]
-    set orientation R0
+    set engine_orientation R0
   } else {
     set engine_x [expr {$tiles_x0 + $tile_width + $broadcast_channel}]
-    put $state [expr {$engine_x + $engine_width + $state_to_engine}] $state_y R0
-    set orientation MY
+    set state_x [expr {$engine_x + $engine_width + $state_to_engine}]
+    set state_orientation R0
+    set engine_orientation MY
   }
-  put $lower $engine_x $stack_y $orientation
-  put $upper $engine_x [expr {$stack_y + $engine_height + $engine_gap}] $orientation
+  foreach word {0 1} {
+    put [lindex $states [expr {2 * $tile + $word}]] $state_x \
+      [expr {$memory_y + $word * ($state_height + $engine_gap)}] $state_orientation
+  }
+  foreach index {0 1 2} {
+    put [lindex $engines [expr {3 * $tile + $index}]] $engine_x \
+      [expr {$stack_y + $index * ($engine_height + $engine_gap)}] $engine_orientation
+  }
 }
 
 # Histories above the keep-out
@@ -122,11 +127,12 @@ set history_y [expr {$::env(KEEPOUT_SIZE) + 2.0}]
 put [lindex $histories 0] [expr {$core_x0 + 1.0}] $history_y MY
 put [lindex $histories 1] [expr {$core_x0 + 1.0 + $history_width + $pin_channel}] $history_y R0
 
-# Dump queues, queue 0 beside the south tiles
+# Dump queues on the east edge beside the dump pins, queue 0 lower
 lassign [size_of [lindex $queues 0]] queue_width queue_height
 set queue_x [expr {$core_x1 - $queue_strip - $queue_width}]
-put [lindex $queues 0] $queue_x [expr {$south_row_y + ($tile_height - $queue_height) / 2.0}] R0
-put [lindex $queues 1] $queue_x [expr {$north_row_y + ($tile_height - $queue_height) / 2.0}] R0
+set queue_y [expr {$tile_y + ($tile_height - 2 * $queue_height - $queue_gap) / 2.0}]
+put [lindex $queues 0] $queue_x $queue_y R0
+put [lindex $queues 1] $queue_x [expr {$queue_y + $queue_height + $queue_gap}] R0
 
 # Soft blockages
 # Global placement keeps logic out of every narrow channel between macros and

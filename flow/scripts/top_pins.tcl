@@ -66,7 +66,10 @@ place_run [port_bits {dump_axis_tdata* dump_axis_tvalid dump_axis_tlast dump_axi
 place_run [port_bits {incr_axis_tdata* incr_axis_tvalid incr_axis_tlast incr_axis_tready}] east [expr {$middle + 2}] [expr {$height - 10}]
 
 # Ring
-place_run [port_bits {ring_clk ring_rst_n ring_in_* ring_out_*}] north [expr {$width - 40}] [expr {$width - 10}]
+# At the west end of the north edge, the nearest point of that edge to the
+# core_clk pin, so that the ring node's core-side registers are not the
+# clock tree's farthest sinks.
+place_run [port_bits {ring_clk ring_rst_n ring_in_* ring_out_*}] north 10 40
 
 # Clock, reset and test
 place_run {core_clk core_rst_n} south [expr {$keepout + 1}] [expr {$keepout + 4}]

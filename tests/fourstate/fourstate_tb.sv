@@ -6,7 +6,7 @@ module fourstate_tb;
   localparam int RESET_EDGES = 3;
   localparam int POWER_UP_RESET_NS = 100;
   localparam int READY_CYCLES = 400;
-  localparam int USED_ENTRIES = 44;
+  localparam int USED_ENTRIES = 33;
   localparam int DUMP_TIMEOUT_NS = 16000;
   localparam int SETTLE_NS = 1000;
 
