@@ -18,6 +18,7 @@ array set option [list \
   clocks {core_clk lane0_rclk lane1_rclk lane2_rclk ring_clk} \
   memories {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256} \
   out build/measure/clock \
+  estimate placement \
   platform $flow_home/platforms/asap7 \
   rc flow/scripts/parasitics.tcl]
 # The tool sessions that this script starts take none of their own, so they

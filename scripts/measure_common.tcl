@@ -79,7 +79,18 @@ proc export_level {memories} {
     }
   }
   write_verilog -remove_cells $physical $::env(MEASURE_NETLIST)
-  estimate_parasitics -placement -spef_file $::env(MEASURE_SPEF)
+
+  # Global routing, as the flow sets it up, for a tree judged before the
+  # detailed route
+  if {$option(estimate) eq "global_route"} {
+    lassign [split $::env(MEASURE_LAYERS) -] low high
+    set_global_routing_layer_adjustment $low-$high 0.25
+    set_routing_layers -signal $low-$high -clock M4-$high
+    global_route -allow_congestion
+    estimate_parasitics -global_routing -spef_file $::env(MEASURE_SPEF)
+  } else {
+    estimate_parasitics -placement -spef_file $::env(MEASURE_SPEF)
+  }
   exit 0
 }
 
@@ -120,13 +131,14 @@ proc gather_levels {} {
       set ::env(MEASURE_ODB) $option($level-odb)
       set ::env(MEASURE_NETLIST) [file join $option(out) $level.v]
       set ::env(MEASURE_SPEF) [file join $option(out) ${level}_estimated.spef]
+      set ::env(MEASURE_LAYERS) [dict get {engine M2-M5 top M2-M7} $level]
       file delete $::env(MEASURE_NETLIST) $::env(MEASURE_SPEF)
       run_tool openroad [file join $option(out) ${level}_export.log]
       dict set netlists $level $::env(MEASURE_NETLIST)
       foreach corner $option(corners) {
         dict set parasitics $level $corner $::env(MEASURE_SPEF)
       }
-      puts "$level: netlist and placement estimate from $option($level-odb)"
+      puts "$level: netlist and $option(estimate) estimate from $option($level-odb)"
     } else {
       dict set netlists $level $option($level-netlist)
       foreach corner $option(corners) {

@@ -24,3 +24,7 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 # Flat timing at the top reads hold inside a block a few ps worse than the
 # block alone, so the engine keeps twice the common margin.
 export HOLD_SLACK_MARGIN = 20
+
+# SLVT clock buffers in larger clusters
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
+  -buf_list BUFx24_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL

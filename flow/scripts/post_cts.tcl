@@ -1,12 +1,45 @@
 # Repair after the tree
 
+# Leaf parents
+# The tree builder puts each branch buffer at the geometric middle of its
+# part of the die, but the sinks are not spread evenly (the engine tiles hold
+# none), so some last branches ran 100 um from their buffer to a leaf at the
+# edge and cost that leaf up to 99 ps. Each buffer that drives leaves moves
+# to the middle of them.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaves 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+        incr leaves
+      }
+    }
+  }
+  if {$leaves > 0} {
+    $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    incr moved
+  }
+}
+utl::info FLW 946 "$moved leaf parents moved to the middle of their leaves"
+
 # Clock trunk
 # The tree builder reaches its two roots (registers and macros) from the pin
-# beside the keep-out with two wire buffers over long hops, and each root is
-# one more stage on every path. The wire buffers and both roots are removed,
-# and a chain of large buffers, one every CLOCK_TRUNK um, runs from the pin
-# straight to the roots' loads. Both trees lose one stage, so the engines keep
-# their lead over the registers.
+# beside the keep-out with wire buffers over long hops, and the register
+# tree's own root in the middle of the die is one more stage. The wire
+# buffers and these three roots are removed, and a chain of large buffers on
+# wide wires, one every CLOCK_TRUNK um, runs from the pin to the middle and
+# drives the first branches directly.
 if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
   lassign $::env(CLOCK_TRUNK) port spacing macro_stages
   set cell [lindex $::env(CTS_BUF_LIST) 0]
@@ -39,6 +72,17 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
   if {[llength $roots] > 0} {
     remove_buffers {*}$roots
   }
+  set removed $roots
+  set roots {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match clkbuf_0_*_regs [[$iterm getInst] getName]]} {
+      lappend roots [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $roots] > 0} {
+    remove_buffers {*}$roots
+  }
+  lappend removed {*}$roots
 
   set net [$bterm getNet]
   set target_x 0.0
@@ -55,7 +99,7 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
   set start_y [expr {max(double($pin_y), [$core yMin] + 2 * $dbu) / $dbu}]
   set length [expr {abs($target_x - $start_x) + abs($target_y - $start_y)}]
   set count [expr {max(1, int(ceil($length / $spacing)))}]
-  for {set index 0} {$index < $count} {incr index} {
+  for {set index 0} {$index <= $count} {incr index} {
     set fraction [expr {double($index) / $count}]
     set x [expr {$start_x + $fraction * ($target_x - $start_x)}]
     set y [expr {$start_y + $fraction * ($target_y - $start_y)}]
@@ -63,8 +107,21 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
       -buffer_name clock_trunk_$index -net_name clock_trunk_$index
     set net [[lindex $loads 0] getNet]
   }
-  utl::info FLW 943 "$port trunk: [llength $chain] wire buffers and the roots $roots replaced by $count $cell\
+  utl::info FLW 943 "$port trunk: [llength $chain] wire buffers and the roots $removed replaced by [expr {$count + 1}] $cell\
  over [format %.0f $length] um to [llength $loads] loads"
+
+  # Trunk wires at twice the width and spacing, for half the resistance of a
+  # plain clock wire over the same hop
+  create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+  set trunk_nets [list [[$bterm getNet] getName]]
+  foreach inst [$block getInsts] {
+    if {[string match clock_trunk_* [$inst getName]]} {
+      lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+    }
+  }
+  foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+  }
 
   # The tree builder balances the engines against an estimate of the register
   # tree that global routing makes 30 to 40 ps slower, and the fast corner
