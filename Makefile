@@ -59,9 +59,16 @@ place-engine: synth-engine
 cts-engine: place-engine
 	$(ENGINE) cts 2>&1 | tee $(BUILD)/corr_engine/cts.log
 
+# The flow's own GDS target hangs on a phony check and so streams the layout
+# again on every call, which moves the level's hash. The GDS is made here
+# only when the final DEF is newer.
 route-engine: cts-engine
-	$(ENGINE) route finish 2>&1 | tee $(BUILD)/corr_engine/route.log
+	$(ENGINE) route $(ENGINE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.sdc 2>&1 | tee $(BUILD)/corr_engine/route.log
+	$(MAKE) $(ENGINE_RESULTS)/6_final.gds
 	$(MAKE) report-engine STAGE=6_final
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.def
+	$(ENGINE) do-gds
 
 # One session a corner, so that each view has its own corner's delays
 abstract-engine:
@@ -104,8 +111,12 @@ $(TOP_RESULTS)/4_cts.shift: $(TOP_RESULTS)/4_1_cts.odb
 	touch $@
 
 route-top: cts-top
-	$(TOP) route finish 2>&1 | tee $(BUILD)/aldeburgh_corr/route.log
+	$(TOP) route $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc 2>&1 | tee $(BUILD)/aldeburgh_corr/route.log
+	$(MAKE) $(TOP_RESULTS)/6_final.gds
 	$(MAKE) report-top STAGE=6_final
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+	$(TOP) do-gds
 
 # ECO on the routed top, a variant of its own
 eco-top: route-top
