@@ -114,7 +114,9 @@ that is down takes no part, and no alignment is made without all three lanes
 up. When all three hold a marker, the lanes are aligned: from then on the
 aligner pops all three buffers in the same core cycle, whenever all three hold
 a sample. The popped samples of one pop carry the same sample number ``n`` of
-the same epoch in the three bands.
+the same epoch in the three bands. A sample that arrives while its lane's
+buffer holds 16 entries is dropped, so that lane's count no longer matches
+its markers and the next marker costs alignment as below.
 
 While aligned, the aligner counts the samples of the epoch. The pop that
 follows sample 1,023 must carry markers on all three lanes; it commits the
@@ -425,8 +427,9 @@ record for channel ``c`` whose last beat is accepted before cycle 24 of slot
 later takes effect in the next block. Firmware that needs a definite block
 should write a channel during the slot in which that channel runs, which
 always takes effect from the next block. ``incr_axis_tready`` is low while a
-completed record waits for its write, for at most 27 core cycles (a record
-accepted at slot cycle 24 waits until its write at cycle 52).
+completed record waits for its write, for at most 27 core cycles. A record
+accepted at slot cycle 24, for example, holds it low in cycles 25 to 51, and
+it is high again in cycle 52, when the record is written.
 
 Dump records
 ~~~~~~~~~~~~
