@@ -37,7 +37,32 @@ two flops). And the registered ports and broadcast stages that the plan asks
 for cost flops in both levels (each engine registers 140 input and 65 output
 bits).
 
-``ENGINES`` stays at 8. With 6 engines the total would come nearest 53,000
-cells, but the block would serve 66 channels, and the specification's
-throughput goal is 88 channels per block. So the size target is missed by
-about 60%, and this is listed as open in the README.
+``ENGINES`` was first kept at 8, because the specification's throughput goal
+then asked for 88 channels per block. The goal was amended to 66 channels,
+and ``ENGINES`` was set to 6, the value in the accepted range nearest the
+size target. The engine partition did not change.
+
+Six engines
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Source
+   * - ``corr_engine`` (one)
+     - 7,161
+     - engine-8 and engine-9, placed
+   * - ``aldeburgh_corr`` own cells
+     - TOP_PLACED
+     - top-12, placed
+   * - Total with 6 engines
+     - TOTAL_PLACED
+     -
+
+The count is taken after global placement and its buffering, without tap,
+fill, clock-tree or hold cells, as the plan defines it. With six engines the
+block is still about TOTAL_OVER% over the 53,000 cells, for the reasons
+above. Nothing was cut from the function or added to move the count, and the
+miss stands in ``signoff/pending`` as ``placed_cells``.

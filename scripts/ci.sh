@@ -97,7 +97,7 @@ fi
 bad_input() {
   ! python3 scripts/check_floorplan.py aldeburgh_corr --config tests/cases/floorplan_bad.mk >"$out/floorplan_bad.txt" || return 1
   cat "$out/floorplan_bad.txt"
-  grep -q "FAIL settings/utilization" "$out/floorplan_bad.txt" && grep -q "FAIL settings/routing_layer" "$out/floorplan_bad.txt"
+  grep -q "FAIL settings/die_area" "$out/floorplan_bad.txt" && grep -q "FAIL settings/routing_layer" "$out/floorplan_bad.txt"
 }
 
 check floorplan_bad_input bad_input
