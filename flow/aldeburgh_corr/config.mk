@@ -52,8 +52,8 @@ export SCAN_CHAINS = core_clk core_clk core_clk core_clk core_clk core_clk lane0
 
 # Clock tree
 # SLVT buffers and clusters of 40 registers take one level out of the tree.
-# post_cts.tcl lays a trunk of BUFx24 every 110 um on wide wires from the
-# core_clk pin to the tree's root in the middle of the die. The engines'
+# post_cts.tcl lays a trunk of BUFx24 every 110 um, at twice the spacing, from
+# the core_clk pin to the tree's root in the middle of the die. The engines'
 # branches take no extra stage, since their own trees are now shallower.
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 40

@@ -37,8 +37,8 @@ utl::info FLW 946 "$moved leaf parents moved to the middle of their leaves"
 # The tree builder reaches its two roots (registers and macros) from the pin
 # beside the keep-out with wire buffers over long hops, and the register
 # tree's own root in the middle of the die is one more stage. The wire
-# buffers and these three roots are removed, and a chain of large buffers on
-# wide wires, one every CLOCK_TRUNK um, runs from the pin to the middle and
+# buffers and these three roots are removed, and a chain of large buffers,
+# one every CLOCK_TRUNK um, runs from the pin to the middle and
 # drives the first branches directly.
 if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
   lassign $::env(CLOCK_TRUNK) port spacing macro_stages
@@ -110,9 +110,11 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
   utl::info FLW 943 "$port trunk: [llength $chain] wire buffers and the roots $removed replaced by [expr {$count + 1}] $cell\
  over [format %.0f $length] um to [llength $loads] loads"
 
-  # Trunk wires at twice the width and spacing, for half the resistance of a
-  # plain clock wire over the same hop
-  create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+  # Trunk wires at twice the spacing. They keep the plain width: at twice the
+  # width, the union of a wide wire and a via or a plain wire is no rectangle,
+  # which the kit forbids on M4 to M7 (M5.AUX.3), and the router left nine
+  # such spots on the trunk (run top-12).
+  create_ndr -name clock_trunk -spacing {M2:M7 *2}
   set trunk_nets [list [[$bterm getNet] getName]]
   foreach inst [$block getInsts] {
     if {[string match clock_trunk_* [$inst getName]]} {
