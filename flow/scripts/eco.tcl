@@ -2,10 +2,10 @@
 
 # The routed database is repaired on its own extracted parasitics, at both
 # corners, for what the flow's estimates left: slew over the limit and hold
-# under the margin. Only new and resized cells move, and only the nets that
-# they touch lose their wires. One session cannot hold both modes, so the
-# functional pass writes 7_1_func, and the shift pass takes hold in scan
-# shift from there, routes and writes the ECO variant's 6_1_fill.
+# under the margin. Only new and resized cells move. One session cannot hold
+# both modes, so the functional pass writes 7_1_func, and the shift pass
+# takes hold in scan shift from there, routes and writes the ECO variant's
+# 6_1_fill.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -164,9 +164,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-set padding [env_var_or_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
-if {$padding ne ""} {
-  set_placement_padding -global -left $padding -right $padding
+# New and resized cells keep one site clear on either side, so that none
+# abuts a routed cell.
+set changed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend changed [$inst getName]
+  }
+}
+if {[llength $changed] > 0} {
+  set_placement_padding -instances [get_cells $changed] -left 1 -right 1
 }
 detailed_placement
 foreach inst $unchanged {
@@ -174,14 +181,20 @@ foreach inst $unchanged {
 }
 check_placement
 
-# The nets whose pins changed or moved lose their wires and are routed again.
+# The nets whose pins changed or moved lose their wires. An incremental
+# detailed route stopped twice with DRT-1231 (a pin without an access point)
+# on pins that the edits had not touched, in run top-10 on a scan input
+# beside new cells and in run top-12 on a flop's D pin with no new cell
+# beside it, even with every net within 2 um routed again. So the shift pass,
+# which routes, takes the wires off every signal net and routes the whole
+# block from its global route, as the first route did.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
+  if {$pass eq "shift" || ![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -191,47 +204,19 @@ foreach net [$block getNets] {
 }
 utl::info FLW 972 "$touched nets routed again"
 
-# The router can find no access point on a pin beside a new or moved cell
-# (DRT-1231), even on a net that the edits left alone. The nets of every
-# cell within 2 um of a changed one are routed again as well.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {2 * $dbu}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict lappend buckets [list [expr {$x / $reach}] [expr {$y / $reach}]] $inst
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" ||
-      ([dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName])} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  for {set i -1} {$i <= 1} {incr i} {
-    for {set j -1} {$j <= 1} {incr j} {
-      set key [list [expr {$x / $reach + $i}] [expr {$y / $reach + $j}]]
-      if {![dict exists $buckets $key]} {
-        continue
-      }
-      foreach near [dict get $buckets $key] {
-        foreach iterm [$near getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-          }
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr neighbours
-          }
-        }
-      }
+# The clock trunk of run top-12 carried a rule of twice the width, which left
+# non-rectangular M5 spots at its vias. It is routed at twice the spacing
+# only, as the tree stage now builds it.
+if {$pass eq "shift"} {
+  create_ndr -name clock_trunk_spaced -spacing {M2:M7 *2}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      assign_ndr -ndr clock_trunk_spaced -net [$net getName]
+      utl::info FLW 975 "[$net getName] at plain width"
     }
   }
 }
-utl::info FLW 974 "$neighbours nets beside changed cells routed again"
 
 global_route -end_incremental
 report_state "$pass after"
