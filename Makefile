@@ -39,7 +39,7 @@ else \
 fi
 endef
 
-.PHONY: all ci signoff synth-engine place-engine abstract-engine synth-top place-top \
+.PHONY: all ci signoff views synth-engine place-engine abstract-engine synth-top place-top \
         cts-engine route-engine cts-top route-top eco-top report-engine report-top
 
 all: route-top
@@ -132,6 +132,35 @@ report-top:
 	$(TOP) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
 	  REPORT_STAGE=$(STAGE) CORNERS=slow
 	$(call picture,aldeburgh_corr)
+
+# Hand-off views
+# Both levels' views for chip integration, from the signed-off databases:
+# GDS, LEF, Liberty at each corner, netlist, sign-off's SPEF at each corner
+# and the SDC of each mode. The top's LEF and Liberty are written from its
+# ECO database one session a corner, as the engine's are.
+HANDOFF = $(BUILD)/handoff
+SIGNOFF_OUT = $(BUILD)/signoff
+
+views:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/corr_engine $(HANDOFF)/aldeburgh_corr
+	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/corr_engine/corr_engine.gds
+	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/corr_engine/corr_engine.v
+	cp $(VIEWS)/corr_engine.lef $(VIEWS)/corr_engine_slow.lib $(VIEWS)/corr_engine_typical.lib \
+	  $(VIEWS)/corr_engine_fast.lib $(HANDOFF)/corr_engine/
+	for corner in slow typical fast; do \
+	  $(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    CORNERS=$$corner ABSTRACT_SOURCE=6_final VIEWS_DIR=$(HANDOFF)/aldeburgh_corr || exit 1; \
+	done
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/aldeburgh_corr/aldeburgh_corr.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/aldeburgh_corr/aldeburgh_corr.v
+	for level in corr_engine aldeburgh_corr; do \
+	  for corner in SS TT FF; do \
+	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/*
 
 # Sign-off
 # Each level is built to GDS first, the top through its ECO. Every run goes

@@ -397,7 +397,7 @@ top-11 CTS, global-route parasitics):
      - Built as
      - Slow corner (ps)
    * - Trunk, pin to the middle of the die (174 um)
-     - three BUFx24 (SLVT) on wires of twice the width and spacing
+     - three BUFx24 (SLVT) on wires at twice the spacing
      - about 130
    * - Top register tree
      - four branch levels and the leaf, about 30 ps a stage, the last
@@ -418,9 +418,10 @@ top-11 CTS, global-route parasitics):
      -
      - 352.0
 
-The trunk's wide wires have half the resistance of a plain clock wire, but
-the stage estimate does not see the width, so its 130 ps is an upper figure.
-The engine's own tree was 91 to 110 ps with LVT buffers (run engine-8). Only
+A trunk at twice the width would have half the resistance, but where its
+wires met a via or a plain wire the union was no rectangle, which the kit
+forbids on M4 to M7, so the trunk keeps the plain width (run top-12). The
+engine's own tree was 91 to 110 ps with LVT buffers (run engine-8). Only
 the ring pins must sit on the north edge, and the ring node's core-side
 registers cross by bounded handshakes, so the ring pins are placed at the
 west end of that edge, nearest the clock pin. The farthest sinks left are

@@ -55,14 +55,14 @@ Six engines
      - 7,161
      - engine-8 and engine-9, placed
    * - ``aldeburgh_corr`` own cells
-     - TOP_PLACED
+     - 30,835
      - top-12, placed
    * - Total with 6 engines
-     - TOTAL_PLACED
+     - 73,801
      -
 
 The count is taken after global placement and its buffering, without tap,
 fill, clock-tree or hold cells, as the plan defines it. With six engines the
-block is still about TOTAL_OVER% over the 53,000 cells, for the reasons
+block is still about 39% over the 53,000 cells, for the reasons
 above. Nothing was cut from the function or added to move the count, and the
 miss stands in ``signoff/pending`` as ``placed_cells``.

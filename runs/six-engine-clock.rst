@@ -106,9 +106,12 @@ to 55 ps) and lost the register root's stage. The tree builder then padded
 the gated branches with its own delay buffers up to the register tree, which
 is why the faster clock gates in try 4 moved the latest sink no further.
 
-The trunk's wires carry a non-default rule of twice the width and spacing
-on M2 to M7, which halves their resistance. The estimates do not see the
-width, so the trunk's 130 ps in these figures is an upper bound.
+In these tries the trunk's wires carried a non-default rule of twice the
+width and spacing on M2 to M7, for half the resistance. The estimates do not
+see the width. After routing in run top-12 the router left nine
+non-rectangular spots on M5 where the wide trunk met its vias (``Rect Only``,
+the deck's ``M5.AUX.3``), so the trunk now keeps the plain width at twice
+the spacing.
 
 Try 5 is the committed flow. At the tree stage it reads:
 
