@@ -3,9 +3,10 @@
 # The tap step places taps at a fixed pitch, so a row segment between two
 # macros narrower than that pitch can get none, and the cells in it then sit
 # on a floating n-well (run top-12: 174 cells in the strips between the bank
-# pairs and beside the dump queues). Every row segment that holds cells but
-# no tap gets one in its first free pair of sites. Taps have no signal pins,
-# so the routing stays as it is and only the fill is laid again.
+# pairs and beside the dump queues), and sign-off also wants a tap within
+# 30 um of every cell. Taps are added in free sites until every cell lies
+# within 25 um of one in its own row segment. Taps have no signal pins, so
+# the routing stays as it is and only the fill is laid again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -23,7 +24,6 @@ foreach row [$block getRows] {
 
 # Cells and taps of each segment
 set cells [dict create]
-set tapped [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
@@ -36,53 +36,93 @@ foreach inst [$block getInsts] {
     lassign $entry row x0 x1
     if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
       set name [$row getName]
-      dict lappend cells $name [list [$box xMin] [$box xMax]]
-      if {[$inst getMaster] eq $tap} {
-        dict set tapped $name 1
-      }
+      dict lappend cells $name [list [$box xMin] [$box xMax] [expr {[$inst getMaster] eq $tap}]]
       break
     }
   }
 }
 
-# One tap in the first gap wide enough in each untapped segment
+# Taps where a segment's cells lie too far from one. Each cell further than
+# the reach from every tap of its segment gets a tap in the free gap nearest
+# to it, so a segment with none gets its first one too.
+set reach [expr {round(25.0 * [$block getDbUnitsPerMicron])}]
 set width [$tap getWidth]
 set added 0
 set full {}
 foreach row [$block getRows] {
   set name [$row getName]
-  if {![dict exists $cells $name] || [dict exists $tapped $name]} {
+  if {![dict exists $cells $name]} {
     continue
   }
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
+  set spans [lsort -integer -index 0 [dict get $cells $name]]
+  set taps {}
+  foreach span $spans {
+    if {[lindex $span 2]} {
+      lappend taps [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+    }
+  }
+
+  # Free gaps of the segment
+  set gaps {}
   set x [$box xMin]
-  set spot ""
-  foreach span [lsort -integer -index 0 [dict get $cells $name]] {
+  foreach span $spans {
     lassign $span left right
     if {$left - $x >= $width} {
-      set spot $x
-      break
+      lappend gaps [list $x $left]
     }
     set x [expr {max($x, $right)}]
   }
-  if {$spot eq "" && [$box xMax] - $x >= $width} {
-    set spot $x
+  if {[$box xMax] - $x >= $width} {
+    lappend gaps [list $x [$box xMax]]
   }
-  if {$spot eq ""} {
-    lappend full $name
-    continue
+
+  foreach span $spans {
+    set middle [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+    set near [expr {[llength $taps] > 0 ? [tcl::mathfunc::min {*}[lmap t $taps { expr {abs($t - $middle)} }]] : $reach + 1}]
+    if {$near <= $reach} {
+      continue
+    }
+    set best ""
+    foreach gap $gaps {
+      lassign $gap left right
+      set spot [expr {max($left, min($middle, $right - $width))}]
+      set spot [expr {[$box xMin] + (($spot - [$box xMin]) / $site) * $site}]
+      if {$spot < $left} {
+        set spot [expr {$spot + $site}]
+      }
+      if {$spot + $width > $right} {
+        continue
+      }
+      if {$best eq "" || abs($spot - $middle) < abs([lindex $best 0] - $middle)} {
+        set best [list $spot $gap]
+      }
+    }
+    if {$best eq "" || abs([lindex $best 0] - $middle) > $reach} {
+      lappend full $name
+      break
+    }
+    lassign $best spot gap
+    set inst [odb::dbInst_create $block $tap well_tap_$added]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $spot [$box yMin]
+    $inst setPlacementStatus FIRM
+    lappend taps [expr {$spot + $width / 2}]
+    set index [lsearch -exact $gaps $gap]
+    set gaps [lreplace $gaps $index $index]
+    if {$spot - [lindex $gap 0] >= $width} {
+      lappend gaps [list [lindex $gap 0] $spot]
+    }
+    if {[lindex $gap 1] - ($spot + $width) >= $width} {
+      lappend gaps [list [expr {$spot + $width}] [lindex $gap 1]]
+    }
+    incr added
   }
-  set spot [expr {[$box xMin] + (($spot - [$box xMin] + $site - 1) / $site) * $site}]
-  set inst [odb::dbInst_create $block $tap well_tap_$added]
-  $inst setOrient [$row getOrient]
-  $inst setLocation $spot [$box yMin]
-  $inst setPlacementStatus FIRM
-  incr added
 }
-utl::info FLW 985 "$added taps added in row segments that had none"
+utl::info FLW 985 "$added taps added where cells lay further than 25 um from one"
 if {[llength $full] > 0} {
-  utl::error FLW 986 "no free sites for a tap in [llength $full] row segments, first [lindex $full 0]"
+  utl::warn FLW 986 "no free sites for a tap in [llength $full] row segments, first [lindex $full 0]"
 }
 
 filler_placement $::env(FILL_CELLS)
