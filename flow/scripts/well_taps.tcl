@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
 set reach [expr {round(25.0 * [$block getDbUnitsPerMicron])}]
 set width [$tap getWidth]
 set added 0
+set serial 0
 set full {}
 foreach row [$block getRows] {
   set name [$row getName]
@@ -104,7 +105,10 @@ foreach row [$block getRows] {
       break
     }
     lassign $best spot gap
-    set inst [odb::dbInst_create $block $tap well_tap_$added]
+    while {[$block findInst well_tap_$serial] ne "NULL"} {
+      incr serial
+    }
+    set inst [odb::dbInst_create $block $tap well_tap_$serial]
     $inst setOrient [$row getOrient]
     $inst setLocation $spot [$box yMin]
     $inst setPlacementStatus FIRM
