@@ -69,7 +69,7 @@ def main():
     parser.add_argument("--engine", required=True, help="engine database (.odb)")
     parser.add_argument("--top", required=True, help="top-level database (.odb)")
     parser.add_argument("--engine-master", default="corr_engine")
-    parser.add_argument("--copies", type=int, default=8, help="engine copies the top must hold")
+    parser.add_argument("--copies", type=int, default=6, help="engine copies the top must hold")
     parser.add_argument("--limit", type=float, default=28.0, help="percent of cells")
     args = parser.parse_args()
 
