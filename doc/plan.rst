@@ -416,7 +416,7 @@ top-11 CTS, global-route parasitics):
      - 88 to 106
    * - Latest sink, both levels
      -
-     - 352.0
+     - 352.0 (343.7 at sign-off, run top-12)
 
 A trunk at twice the width would have half the resistance, but where its
 wires met a via or a plain wire the union was no rectangle, which the kit

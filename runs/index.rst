@@ -230,5 +230,51 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 55.7%
      - :doc:`top-route`
 
-Utilization of the top counts its own cells, the 20 SRAMs and the eight
-engine outlines over the core, as the plan defines it.
+   * - engine-9
+     - corr_engine
+     - GDS, sign-off (SLVT clock tree)
+     - +42.1
+     - 0
+     - +15.9 (FF)
+     - none
+     - 0
+     - 8,505 with tree and hold
+     - not read
+     - :doc:`six-engine-clock`
+   * - top-11
+     - aldeburgh_corr
+     - placement, five clock tree trials (six engines)
+     - -0.9
+     - -0.9
+     - not run
+     - not run
+     - not run
+     - 30,930
+     - 53.0%
+     - :doc:`six-engine-clock`
+   * - top-12
+     - aldeburgh_corr
+     - GDS (``make signoff``, six engines)
+     - -7.9
+     - -7.9
+     - -22.4 (func, FF)
+     - none
+     - 9 (Rect Only)
+     - 30,835 placed
+     - 53.0%
+     - :doc:`six-engine-route`
+   * - top-12 ECO
+     - aldeburgh_corr
+     - ECO, taps, GDS, sign-off
+     - +21.4
+     - 0
+     - +3.6 (FF, both modes)
+     - none
+     - 0
+     - see the record
+     - 53.0%
+     - :doc:`six-engine-route`
+
+Utilization of the top counts its own cells, the 20 SRAMs and the engine
+outlines (eight up to top-10, six from top-11) over the core, as the plan
+defines it.
