@@ -94,6 +94,7 @@ as signed off.
 | `make route-engine`, `make route-top` | each level to GDS; a GDS is streamed again only when its final DEF is newer |
 | `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl`), whose result sign-off reads |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks (`scripts/own_checks.sh`, logs in `build/own/`) |
+| `make views` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at each corner, netlist, sign-off's SPEF at each corner and the SDC of each mode (run once on top-12; nothing of it is committed) |
 | `python3 tests/gen_cases.py` | regenerates the cases under `tests/cases/` |
 
 ## Open items
