@@ -40,7 +40,7 @@ fi
 endef
 
 .PHONY: all ci signoff views synth-engine place-engine abstract-engine synth-top place-top \
-        cts-engine route-engine cts-top route-top eco-top report-engine report-top
+        cts-engine route-engine cts-top route-top eco-top report-engine report-top records
 
 all: route-top
 
@@ -167,8 +167,9 @@ views:
 
 # Sign-off
 # Each level is built to GDS first, the top through its ECO. Every run goes
-# ahead when an earlier one fails, and the target fails at the end. The own checks read sign-off's
-# extracted parasitics, so they come last.
+# ahead when an earlier one fails, and the target fails at the end. The own
+# checks and the hand-off views read sign-off's extracted parasitics, so they
+# come last.
 signoff:
 	$(MAKE) route-engine
 	$(MAKE) $(VIEWS)/corr_engine_fast.lib
@@ -177,4 +178,12 @@ signoff:
 	signoff run signoff/corr_engine.toml || status=1; \
 	signoff run signoff/aldeburgh_corr.toml || status=1; \
 	bash scripts/own_checks.sh || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
+
+# Result tables of a finished sign-off build, named after its run, for runs/
+records:
+	$(if $(RUN),,$(error give the run's name, as in make records RUN=top-14))
+	for table in gray sweep excerpts; do \
+	  python3 scripts/result_tables.py $$table --run $(RUN) --out runs || exit 1; \
+	done

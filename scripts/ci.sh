@@ -102,6 +102,19 @@ bad_input() {
 
 check floorplan_bad_input bad_input
 
+# The result tables must fail on a pointer bus with a bit missing and on a
+# failing reset-sweep run
+tables_bad_input() {
+  local log=$out/tables_bad.txt
+  ! python3 scripts/result_tables.py gray --log tests/cases/gray_bad.log --out "$out/tables_bad" >"$log" || return 1
+  ! python3 scripts/result_tables.py sweep --signoff tests/cases/sweep_bad --out "$out/tables_bad" >>"$log" || return 1
+  cat "$log"
+  grep -q "FAIL gray: lane 0 write pointer at slow has bits \[0, 1, 2, 3\]" "$log" &&
+    grep -q "FAIL sweep: .*did not end with BENCH PASS" "$log"
+}
+
+check tables_bad_input tables_bad_input
+
 # Four-state reset simulation of the RTL
 check fourstate python3 scripts/fourstate_sim.py --build "$out/fourstate"
 

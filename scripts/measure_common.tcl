@@ -39,7 +39,7 @@ proc parse_options {name arguments spef_keys} {
 
 proc read_libraries {corner memories args} {
   global option
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   set lib_dir $option(platform)/lib/NLDM
   foreach vt {LVT RVT SLVT} {
     foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \

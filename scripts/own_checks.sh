@@ -22,12 +22,30 @@ levels=(--engine-netlist "$engine_results/6_final.v" --top-netlist "$top_results
 check fourstate python3 scripts/fourstate_sim.py --build "$out/fourstate"
 check scan_shift python3 scripts/scan_shift_sim.py --engine "$engine_results/6_final.odb" \
   --top "$top_results/6_final.odb" --build "$out/scan"
-check clock_tree tclsh scripts/clock_report.tcl "${levels[@]}" --out "$out/clock"
+check clock_tree tclsh scripts/clock_report.tcl "${levels[@]}" --corners "slow typical fast" \
+  --engine-spef "typical=$engine_rc/TT.spef" --top-spef "typical=$top_rc/TT.spef" --out "$out/clock"
 check flat_timing tclsh scripts/flat_timing.tcl "${levels[@]}" --out "$out/flat"
 check gray_pointers tclsh scripts/gray_report.tcl --odb "$top_results/6_final.odb" \
   --spef "slow=$top_rc/SS.spef" --spef "fast=$top_rc/FF.spef"
+
+# The Gray report must fail when a pointer it expects is not in the database
+gray_missing() {
+  local report=$out/gray_missing.txt
+  ! tclsh scripts/gray_report.tcl --odb "$top_results/6_final.odb" --lanes 4 --bits 6 \
+    --corners slow --spef "slow=$top_rc/SS.spef" >"$report" 2>&1 || { echo "passed with a lane and a bit too many"; return 1; }
+  grep -q "^FAIL gray/lanes 3 lanes with pointers, expected 4" "$report" || { echo "no lane miss in $report"; return 1; }
+  grep -q "^FAIL gray/lane0/write/slow bits" "$report" || { echo "no bit miss in $report"; return 1; }
+  echo "fails as it should, see $report"
+}
+
+check gray_bad_input gray_missing
 check slvt_share openroad -no_splash -python scripts/slvt_share.py \
   --engine "$engine_results/6_final.odb" --top "$top_results/6_final.odb"
+
+# Result tables for runs/
+check gray_table python3 scripts/result_tables.py gray --log "$out/gray_pointers.log" --out "$out/tables"
+check reset_sweep_table python3 scripts/result_tables.py sweep --out "$out/tables"
+check excerpts python3 scripts/result_tables.py excerpts --out "$out/tables"
 
 # Every item line of every check, for the run records
 grep -h -E "^(PASS|FAIL) " "$out"/*.log >"$out/items.txt"

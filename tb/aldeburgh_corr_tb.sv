@@ -1194,11 +1194,21 @@ module aldeburgh_corr_tb;
     int nonzero;
     bit ring_too;
     epoch_data data;
+    int lane_period_ps;
+    int shift_ps [3];
+    int phase_ps [3];
     runs = 20;
     void'($value$plusargs("runs=%d", runs));
     bring_up(0);
     wait_block(0, CHANNELS);
     passed = 0;
+
+    // The lane clocks never restart. Each shift delays one edge and moves the
+    // whole edge grid, so we keep the phase as a running sum modulo the period.
+    lane_period_ps = $rtoi(2000.0 * lane0.half_ns + 0.5);
+    phase_ps[0] = $rtoi(1000.0 * lane0.phase_ns + 0.5);
+    phase_ps[1] = $rtoi(1000.0 * lane1.phase_ns + 0.5);
+    phase_ps[2] = $rtoi(1000.0 * lane2.phase_ns + 0.5);
     for (int run = 0; run < runs; run++) begin
       errors_before = error_count;
       ring_too = (run % 5 == 4);
@@ -1216,6 +1226,11 @@ module aldeburgh_corr_tb;
       lane0.shift_ns = real'($urandom % 10000) / 1000.0;
       lane1.shift_ns = real'($urandom % 10000) / 1000.0;
       lane2.shift_ns = real'($urandom % 10000) / 1000.0;
+      shift_ps[0] = $rtoi(1000.0 * lane0.shift_ns + 0.5);
+      shift_ps[1] = $rtoi(1000.0 * lane1.shift_ns + 0.5);
+      shift_ps[2] = $rtoi(1000.0 * lane2.shift_ns + 0.5);
+      for (int l = 0; l < 3; l++)
+        phase_ps[l] = (phase_ps[l] + shift_ps[l]) % lane_period_ps;
       source.stream = hash4(seed, run, 32'h5eed, 0);
       scoreboard.new_stream();
       start_streams(hold / 12 + urange(-12, 1023), 8);
@@ -1258,9 +1273,12 @@ module aldeburgh_corr_tb;
         report_error($sformatf("sweep run %0d: only %0d groups have a timing error", run, nonzero));
       if (error_count == errors_before)
         passed++;
-      $display("sweep run %0d: skews %0d %0d %0d, ring %0d, block 0 is epoch %0d, %0d records match, %0d groups corrected, %s",
+      $display("sweep run %0d: skews %0d %0d %0d, ring %0d, block 0 is epoch %0d, %0d records match, %0d groups corrected, seed %0d, data 0x%h, lane shifts %.3f %.3f %.3f ns, lane phases %.3f %.3f %.3f ns, %s",
                run, lane_skew[0], lane_skew[1], lane_skew[2], ring_too, epoch,
-               scoreboard.block_matched[0], nonzero, error_count == errors_before ? "pass" : "FAIL");
+               scoreboard.block_matched[0], nonzero, seed, source.stream,
+               shift_ps[0] / 1000.0, shift_ps[1] / 1000.0, shift_ps[2] / 1000.0,
+               phase_ps[0] / 1000.0, phase_ps[1] / 1000.0, phase_ps[2] / 1000.0,
+               error_count == errors_before ? "pass" : "FAIL");
     end
     $display("sweep: %0d of %0d runs pass", passed, runs);
     if (passed != runs)

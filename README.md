@@ -93,8 +93,9 @@ as signed off.
 | `make place-engine`, `make place-top` | each level through placement |
 | `make route-engine`, `make route-top` | each level to GDS; a GDS is streamed again only when its final DEF is newer |
 | `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl`), whose result sign-off reads |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks (`scripts/own_checks.sh`, logs in `build/own/`) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level, the project's own checks and result tables (`scripts/own_checks.sh`, logs and tables in `build/own/`) and the hand-off views |
 | `make views` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at each corner, netlist, sign-off's SPEF at each corner and the SDC of each mode (run once on top-12; nothing of it is committed) |
+| `make records RUN=NAME` | the Gray pointer, reset sweep, and timing and IR tables of a finished `make signoff`, written into `runs/` under the run's name (`scripts/result_tables.py`) |
 | `python3 tests/gen_cases.py` | regenerates the cases under `tests/cases/` |
 
 ## Open items
