@@ -1,16 +1,16 @@
 # Physical design of both levels on OpenROAD-flow-scripts
 
 FLOW_HOME ?= /opt/orfs/flow
-# Runs repeat exactly only at the thread count they were made with, so each
-# level keeps its own: the signed-off engine was built on 5, the top on 8.
+# Each level keeps the thread count of its signed-off build (engine 5, top 8),
+# because placement and routing results repeat only at the same count.
 ENGINE_CORES ?= 5
 TOP_CORES ?= 8
 BUILD := $(CURDIR)/build
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# The platform sets DONT_USE_CELLS in its own config, so the list is given
-# here. It leaves SDFH free, so that the resizer can size the scan flops.
+# This list replaces the DONT_USE_CELLS of the platform config. SDFH stays
+# usable so that the resizer can size the scan flops.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DONT_USE_CELLS='$(DONT_USE)'
@@ -25,8 +25,8 @@ VARIANT ?= base
 VIEWS = $(BUILD)/corr_engine/views
 ABSTRACT_SOURCE ?= 6_final
 
-# Layout picture of a stage, from the DEF that the stage report writes. It is
-# cut to 64 colours, which keeps a routed picture near 120 kB.
+# Stage layout picture
+# The PNG is cut to 64 colours to keep a routed picture near 120 kB.
 define picture
 mkdir -p $(BUILD)/pictures
 klayout -b -r flow/scripts/layout_png.py -rd design=$(BUILD)/$(1)/objects/asap7/$(1)/$(VARIANT)/$(STAGE).def \
@@ -59,9 +59,9 @@ place-engine: synth-engine
 cts-engine: place-engine
 	$(ENGINE) cts 2>&1 | tee $(BUILD)/corr_engine/cts.log
 
-# The flow's own GDS target hangs on a phony check and so streams the layout
-# again on every call, which moves the level's hash. The GDS is made here
-# only when the final DEF is newer.
+# The GDS is streamed here only when the final DEF is newer. The flow's GDS
+# target depends on a phony check and would stream it again on each call,
+# which changes the level's hash.
 route-engine: cts-engine
 	$(ENGINE) route $(ENGINE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.sdc 2>&1 | tee $(BUILD)/corr_engine/route.log
 	$(MAKE) $(ENGINE_RESULTS)/6_final.gds
@@ -70,7 +70,7 @@ route-engine: cts-engine
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.def
 	$(ENGINE) do-gds
 
-# One session a corner, so that each view has its own corner's delays
+# Timing views, one session per corner
 abstract-engine:
 	mkdir -p $(VIEWS)
 	for corner in slow typical fast; do \
@@ -88,8 +88,8 @@ synth-top: $(VIEWS)/corr_engine.lef
 	mkdir -p $(BUILD)/aldeburgh_corr
 	$(TOP) synth 2>&1 | tee $(BUILD)/aldeburgh_corr/synth.log
 
-# Without views the top starts from the placed engine, as CI does. The
-# signed-off top takes them from the routed engine.
+# Missing views are taken from the placed engine, as in CI. Sign-off takes
+# them from the routed engine.
 $(VIEWS)/corr_engine.lef:
 	$(MAKE) place-engine
 	$(MAKE) abstract-engine ABSTRACT_SOURCE=3_place
@@ -105,7 +105,7 @@ cts-top: place-top
 	$(TOP) cts 2>&1 | tee $(BUILD)/aldeburgh_corr/cts.log
 	$(MAKE) $(TOP_RESULTS)/4_cts.shift
 
-# Hold in scan shift mode, once for each new tree
+# Shift mode hold repair, once per tree
 $(TOP_RESULTS)/4_cts.shift: $(TOP_RESULTS)/4_1_cts.odb
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	touch $@
@@ -118,7 +118,7 @@ route-top: cts-top
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
 	$(TOP) do-gds
 
-# ECO on the routed top, a variant of its own
+# ECO variant of the routed top
 eco-top: route-top
 	$(MAKE) $(TOP_ECO_RESULTS)/6_final.gds
 
@@ -137,10 +137,6 @@ report-top:
 	$(call picture,aldeburgh_corr)
 
 # Hand-off views
-# Both levels' views for chip integration, from the signed-off databases:
-# GDS, LEF, Liberty at each corner, netlist, sign-off's SPEF at each corner
-# and the SDC of each mode. The top's LEF and Liberty are written from its
-# ECO database one session a corner, as the engine's are.
 HANDOFF = $(BUILD)/handoff
 SIGNOFF_OUT = $(BUILD)/signoff
 
@@ -166,10 +162,9 @@ views:
 	ls -l $(HANDOFF)/*
 
 # Sign-off
-# Each level is built to GDS first, the top through its ECO. Every run goes
-# ahead when an earlier one fails, and the target fails at the end. The own
-# checks and the hand-off views read sign-off's extracted parasitics, so they
-# come last.
+# A failing run does not stop the later ones, and the target fails at the end.
+# own_checks.sh and the hand-off views read the parasitics that sign-off
+# extracts, so they run last.
 signoff:
 	$(MAKE) route-engine
 	$(MAKE) $(VIEWS)/corr_engine_fast.lib
@@ -181,7 +176,7 @@ signoff:
 	$(MAKE) views || status=1; \
 	exit $$status
 
-# Result tables of a finished sign-off build, named after its run, for runs/
+# Result tables for a run record
 records:
 	$(if $(RUN),,$(error give the run's name, as in make records RUN=top-14))
 	for table in gray sweep excerpts; do \

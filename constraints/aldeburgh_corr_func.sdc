@@ -19,7 +19,8 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # Test controls
 # Hold both low, so the reset synchronizers stay in the path, clock gates
-# follow their enables and every scan flop is timed from its functional input.
+# follow their enables and the scan flops are timed from their functional
+# inputs.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -1,7 +1,7 @@
 # Aldeburgh-CORR top level, scan shift (ps, fF)
 
 # Clocks
-# The tester drives every clock at 100 MHz.
+# The tester drives all clocks at 100 MHz.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -18,7 +18,7 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # Test controls
 # Hold both high, so each reset port drives its domain past the synchronizers,
-# clock gates are open and every scan flop is timed from its chain.
+# clock gates are open and the scan flops are timed from their chains.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -38,7 +38,7 @@ set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
 # Tester ports
-# The tester drives every input and strobes every output at half the shift
+# The tester drives the inputs and strobes the outputs at half the shift
 # period, against the clock of the domain behind the port. Scan chains 0 to 11
 # run on core_clk, 12 to 14 on the lane clocks and 15 on ring_clk.
 source /opt/signoff/sdc.tcl
@@ -77,8 +77,8 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Crossings
 # The clocks stay unrelated in shift, and the crossings keep the bounds of
-# the functional mode. Only the lane resets, which now bypass their
-# synchronizers, need a bound of their own.
+# the functional mode. Only the lane resets, which bypass their
+# synchronizers in shift, need a separate bound.
 set lane_clocks [get_clocks {lane0_rclk lane1_rclk lane2_rclk}]
 
 # Gray write pointers, lane to core

@@ -6,7 +6,8 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Test controls
-# Hold the scan enable low, so every scan flop is timed from its functional input.
+# Hold the scan enable low, so the scan flops are timed from their functional
+# inputs.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

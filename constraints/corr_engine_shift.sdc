@@ -6,7 +6,7 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Test controls
-# Hold the scan enable high, so every scan flop is timed from the chain.
+# Hold the scan enable high, so the scan flops are timed from the chain.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
@@ -20,7 +20,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Tester ports
-# The tester drives every input and strobes every output at half the shift
+# The tester drives the inputs and strobes the outputs at half the shift
 # period.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -108,8 +108,8 @@ Alignment
 Each lane's samples pass through a 16-entry elastic buffer into the core. The
 aligner discards a lane's samples until a marker reaches the head of its
 buffer and then holds that marker. When the first lane holds a marker, the
-other two must hold theirs within 120 core cycles (10 sample periods);
-otherwise all held markers are discarded and the hunt starts again. A lane
+other two must hold theirs within 120 core cycles (10 sample periods).
+Otherwise all held markers are discarded and the hunt starts again. A lane
 that is down takes no part, and no alignment is made without all three lanes
 up. When all three hold a marker, the lanes are aligned: from then on the
 aligner pops all three buffers in the same core cycle, whenever all three hold
@@ -119,7 +119,7 @@ buffer holds 16 entries is dropped, so that lane's count no longer matches
 its markers and the next marker costs alignment as below.
 
 While aligned, the aligner counts the samples of the epoch. The pop that
-follows sample 1,023 must carry markers on all three lanes; it commits the
+follows sample 1,023 must carry markers on all three lanes. It commits the
 epoch (see below) and is itself sample 0 of the next epoch. Alignment is lost,
 and the epoch being written is discarded, when:
 
@@ -215,7 +215,7 @@ band's tone, weighted for the combination.
 The tracker writes ``{ph_2, ph_1, ph_0, e}`` (64 bits, ``e`` in ``[15:0]``) to
 entry ``g`` of correction history set ``s``, where ``s`` is the write set of
 the epoch the group belongs to. The write happens at most 90 core cycles after
-the pop of the group's last sample; the worst case seen is reported in
+the pop of the group's last sample, and the worst case seen is reported in
 ``CORR_LAT_MAX``. A group cut short by a loss of alignment is not written.
 A group whose 16 samples were all popped is written even if alignment is lost
 while its result is computed.
@@ -381,9 +381,9 @@ of the block, with ``(I, Q)`` the band's sample (zero in a blank block) and
 
 The generator gives ``out = parity(g1 & g1_mask) ^ parity(g2 & g2_mask)``.
 Stepping it gives ``g1 = {g1[11:0], parity(g1 & g1_poly)}`` and the same for
-``g2``, and ``gidx + 1``; when ``gidx + 1`` equals ``code_length``, ``gidx``
+``g2``, and ``gidx + 1``. When ``gidx + 1`` equals ``code_length``, ``gidx``
 becomes 0 and ``g1``, ``g2`` take their initial states instead. The
-accumulators are 24-bit two's complement; they cannot overflow in 32 blocks.
+accumulators are 24-bit two's complement. They cannot overflow in 32 blocks.
 
 At the end of the slot ``dump_count + 1`` is compared with
 ``dump_period + 1``. If they are equal, a dump record is sent, and word 0 is
@@ -458,14 +458,14 @@ uncorrected phase, so a correction is never applied twice.
 Dump queue 0 takes tile 0 (engines 0 to 2) and queue 1 tile 1 (engines 3
 to 5). Each queue holds 128 beats. A record enters its queue whole, or, when
 fewer than five beats are free, is dropped and counted in ``DUMP_DROPS0`` or
-``DUMP_DROPS1``; its sequence number is then missing downstream. Within a slot, a queue takes
+``DUMP_DROPS1``. Its sequence number is then missing downstream. Within a slot, a queue takes
 its engines' records in engine order. The output sends whole records and
-alternates between the queues whenever both hold one; otherwise it sends
+alternates between the queues whenever both hold one. Otherwise it sends
 from the one that does.
 
 A core reset can cut a record on ``dump_axis``: ``tvalid`` falls without a
 ``tlast``. The processor recognizes this because the stream then delivers more
-than five beats up to the next ``tlast``; the last five of them are a whole
+than five beats up to the next ``tlast``. The last five of them are a whole
 record and the earlier ones are the remains of the cut record.
 
 AXI4-Stream ports
@@ -541,7 +541,7 @@ have gaps of invalid cycles between its bytes.
      - response
      - passed on unchanged
 
-A read of an address that has no register returns 0; a write to it, or to a
+A read of an address that has no register returns 0. A write to it, or to a
 read-only register, changes nothing and is still answered. A read returns the
 value before any write in the same frame.
 
@@ -635,8 +635,8 @@ Configuration copy
 
 The RW registers live in the ring domain. The core uses shadow copies. Any
 write to an RW register, a ring reset, and a core reset each cause a copy of
-all RW registers. The ring side loads a holding register and raises a request;
-the core takes the holding register into its shadows and acknowledges. The
+all RW registers. The ring side loads a holding register and raises a request,
+and the core takes the holding register into its shadows and acknowledges. The
 holding register is frozen from the request until the acknowledge, so a ring
 write during the wait never tears a copy. That write raises a new request once
 the first completes. The core takes a copy at once while not aligned, and at

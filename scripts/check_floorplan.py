@@ -13,9 +13,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Targets
-# Utilization is the starting one. A placed database may lie above it by the
-# scan flops, timing repair and tap cells, never below. The engine's aspect
-# follows the top's floorplan, so its outline is held to its own setting.
+# Utilization is the starting value. A placed database can exceed it by the
+# scan flops, timing repair and tap cells, but must not fall below it. The
+# engine aspect ratio follows the top floorplan and is checked against the
+# engine config instead.
 LEVELS = {
     "corr_engine": {
         "utilization": 70,
@@ -86,7 +87,7 @@ def settings(config, names):
 
 
 def check_settings(results, level, config):
-    """The settings, checked, and the values read for the database checks."""
+    """Check the flow settings and return the values for the database checks."""
     target = LEVELS[level]
     names = ["CORE_UTILIZATION", "CORE_ASPECT_RATIO", "DIE_AREA", "MAX_ROUTING_LAYER", "KEEPOUT_SIZE", "SCAN_CHAINS"]
     try:
@@ -296,7 +297,7 @@ def check_macros(results, level, block):
     results.item("macros/orientation", not wrong, f"{len(macros)} macros, none turned" if not wrong else f"turned: {' '.join(wrong[:8])}")
     results.item("macros/placed", not outside, "all placed inside the core" if not outside else f"outside: {' '.join(outside[:8])}")
 
-    # Sample banks in facing pairs along the north edge, L1, L2 and L5 from west to east
+    # Sample banks in facing pairs, L1, L2 and L5 from west to east
     banks = []
     for inst in macros:
         found = re.search(r"u_bank_(l1|l2|l5)_s\d_[ab]", inst.getName())
@@ -456,7 +457,7 @@ def main():
     parser.add_argument("--odb", help="placed database to read")
     arguments = parser.parse_args()
 
-    # The database needs OpenROAD's Python, which brings odb
+    # Re-run under OpenROAD's Python for odb
     if arguments.odb:
         try:
             import odb  # noqa: F401

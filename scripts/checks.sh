@@ -1,5 +1,5 @@
-# Shared by the check runners: each check writes its own log, and one that
-# can't run fails like one that finds a fault. The caller sets out.
+# Helpers for the check runners
+# The caller must set out. A check that cannot run is counted as failed.
 
 passed=0
 failed=0

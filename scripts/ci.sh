@@ -31,7 +31,7 @@ sources() {
 # Engine through placement
 check engine_place make place-engine FLOW_HOME="$FLOW_HOME"
 
-# Constraints and legality of the placed engine, read afresh from the committed SDC
+# Constraints and legality of the placed engine
 cat >"$out/placed.tcl" <<'EOF'
 read_db $::env(ODB)
 foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_*.lib*] {
@@ -60,7 +60,7 @@ placed_checks() {
 check engine_constraints_func placed_checks func
 check engine_constraints_shift placed_checks shift
 
-# Every stage that read the SDC
+# Logs of the stages that read the SDC
 flow_logs() {
   local logs=(build/corr_engine/logs/asap7/corr_engine/base/[23]_*.log)
   [[ -s ${logs[0]} ]] || { echo "no floorplan or placement logs"; return 1; }
@@ -93,7 +93,7 @@ else
   check top_floorplan python3 scripts/check_floorplan.py aldeburgh_corr
 fi
 
-# The script must fail on settings that break the targets
+# Floorplan check on bad settings
 bad_input() {
   ! python3 scripts/check_floorplan.py aldeburgh_corr --config tests/cases/floorplan_bad.mk >"$out/floorplan_bad.txt" || return 1
   cat "$out/floorplan_bad.txt"
@@ -102,8 +102,7 @@ bad_input() {
 
 check floorplan_bad_input bad_input
 
-# The result tables must fail on a pointer bus with a bit missing and on a
-# failing reset-sweep run
+# Result tables on bad input
 tables_bad_input() {
   local log=$out/tables_bad.txt
   ! python3 scripts/result_tables.py gray --log tests/cases/gray_bad.log --out "$out/tables_bad" >"$log" || return 1

@@ -21,8 +21,8 @@ array set option [list \
   estimate placement \
   platform $flow_home/platforms/asap7 \
   rc flow/scripts/parasitics.tcl]
-# The tool sessions that this script starts take none of their own, so they
-# get the arguments through the environment.
+# The openroad and sta runs of this script get the arguments through the
+# environment, because the tools pass none on to it.
 set arguments [expr {[info exists ::env(MEASURE_ARGS)] ? $::env(MEASURE_ARGS) : $argv}]
 parse_options clock $arguments {engine-spef top-spef}
 
@@ -37,7 +37,7 @@ if {[info commands ::sta::find_timing_paths] ne ""} {
   read_sdc $option(sdc)
   set_propagated_clock [all_clocks]
 
-  # Sinks: register and SRAM clock pins, clock gates left out
+  # Register and SRAM clock pins, without clock gates
   set sinks {}
   foreach pin [all_registers -clock_pins] {
     if {![string match ICG* [get_name [[$pin instance] liberty_cell]]]} {
@@ -54,7 +54,7 @@ if {[info commands ::sta::find_timing_paths] ne ""} {
     }
   }
 
-  # Level of a sink: the engine copy it lies in, or the top
+  # Engine copy holding a sink, or top
   set engine_paths {}
   foreach copy $copies {
     lappend engine_paths [get_full_name $copy]
@@ -68,8 +68,7 @@ if {[info commands ::sta::find_timing_paths] ne ""} {
     return top
   }
 
-  # Mean of the early and late arrival of the active edge, per clock. The
-  # mean takes the SDC's derates out again.
+  # Active clock edge of a sink
   proc active_edge {pin} {
     set active rise
     set edges [[lindex [$pin vertices] 0] out_edge_iterator]
@@ -84,6 +83,8 @@ if {[info commands ::sta::find_timing_paths] ne ""} {
     return $active
   }
 
+  # Latency per clock as the mean of the early and late arrival. The mean
+  # cancels the derates set in the SDC.
   proc latency {pin edge} {
     set found {}
     set vertex [lindex [$pin vertices] 0]
@@ -120,8 +121,8 @@ if {[info commands ::sta::find_timing_paths] ne ""} {
     }
   }
 
-  # An engine's clock pin is hierarchical here, so its arrival is taken at
-  # the first leaf pin inside the engine
+  # Arrival at each engine is taken at its earliest leaf load, because the
+  # engine clock pin is hierarchical in the linked netlist.
   foreach path $engine_paths {
     set pins [[sta::find_pin $path/core_clk] connected_pin_iterator]
     while {[$pins has_next]} {
@@ -138,8 +139,8 @@ if {[info commands ::sta::find_timing_paths] ne ""} {
     $pins finish
   }
 
-  # Without a tree, sinks still sit on the net of a clock port or of an
-  # engine's clock pin
+  # Sinks still on the net of a clock port or engine clock pin, which means
+  # there is no tree yet
   set roots {}
   foreach clock $option(clocks) {
     lappend roots $clock [[sta::top_instance] find_pin $clock]
@@ -187,7 +188,7 @@ proc ps {value} {
   format %.1f $value
 }
 
-# From the shell: netlists first if needed, then one session per corner
+# Run from tclsh, one sta session per corner
 if {[catch {
   set ::env(MEASURE_ARGS) $arguments
   set parasitics [gather_levels]
@@ -209,7 +210,7 @@ if {[catch {
     set result [read $channel]
     close $channel
 
-    # A level without its tree fails every clock it carries
+    # Levels without a clock tree
     set untreed {}
     dict for {level clocks} [dict get $result direct] {
       dict for {clock names} $clocks {
@@ -236,7 +237,7 @@ if {[catch {
         continue
       }
 
-      # Where the time goes: the top's own sinks, the engine pins, the engine trees
+      # Delay split between top and engines
       if {[dict exists $result pins $clock]} {
         lassign [spread [dict get $result pins $clock]] count pin_early - pin_late -
         set inside {}

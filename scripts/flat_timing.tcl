@@ -21,8 +21,8 @@ array set option [list \
   estimate placement \
   platform $flow_home/platforms/asap7 \
   rc flow/scripts/parasitics.tcl]
-# The tool sessions that this script starts take none of their own, so they
-# get the arguments through the environment.
+# The openroad and sta runs of this script get the arguments through the
+# environment, because the tools pass none on to it.
 set arguments [expr {[info exists ::env(MEASURE_ARGS)] ? $::env(MEASURE_ARGS) : $argv}]
 parse_options flat $arguments {engine-spef top-spef}
 
@@ -55,9 +55,9 @@ if {[info commands ::sta::find_timing_paths] ne ""} {
     }
   }
 
-  # Clocks stay ideal while any register still sits on a clock port's net or
-  # on the net into an engine's clock pin, because an untreed clock gives
-  # nanoseconds of slew.
+  # Clocks are kept ideal while any register is still on the net of a clock
+  # port or engine clock pin, because a clock without a tree has slews of
+  # nanoseconds.
   set register_pins {}
   foreach pin [all_registers -clock_pins] {
     dict set register_pins [get_full_name $pin] 1
@@ -110,7 +110,7 @@ if {[info commands ::sta::find_timing_paths] ne ""} {
   exit 0
 }
 
-# From the shell: netlists first if needed, then a session per mode and corner
+# Run from tclsh, one sta session per mode and corner
 if {[catch {
   set ::env(MEASURE_ARGS) $arguments
   set parasitics [gather_levels]

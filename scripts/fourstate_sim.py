@@ -28,6 +28,7 @@ CHECKS = [
     "core_reset.controls_known",
 ]
 
+
 def design_sources():
     design = json.loads((ROOT / "designs" / "aldeburgh_corr.json").read_text())
     sources = []

@@ -19,9 +19,9 @@ if {[info commands ::ord::get_db] eq ""} {
   exit 0
 }
 
-# Late arrival in seconds of the rising clock at a register's clock pin, at
-# one corner. The pin's own arrival property mixes corners, so the paths are
-# read one by one.
+# Late arrival in seconds of the rising clock at a register clock pin, at one
+# corner. The paths are read one by one, because the arrival property of the
+# pin mixes corners.
 proc clock_arrival {pin corner} {
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -67,9 +67,8 @@ if {[catch {
   read_db $option(odb)
   set block [ord::get_db_block]
 
-  # A clock tree exists once no register hangs on a clock port's own net.
-  # Before that the clocks stay ideal, since a propagated but untreed clock
-  # gives nanoseconds of slew.
+  # Clocks are kept ideal while any register is still on the net of a clock
+  # port, because a propagated clock without a tree has slews of nanoseconds.
   set register_pins {}
   foreach pin [all_registers -clock_pins] {
     dict set register_pins [get_full_name $pin] 1
@@ -126,9 +125,10 @@ if {[catch {
   item [expr {[dict size $sources] == $option(lanes)}] \
     "gray/lanes [dict size $sources] lanes with pointers, expected $option(lanes)"
 
-  # Each bit: latest arrival at the synchronizer's D, and its delay from the
-  # source flop's clock pin. The delay leaves out the launch clock latency,
-  # the arrival keeps it.
+  # Delay of each bit and skew of each bus
+  # The delay runs from the pointer flop clock pin to the synchronizer D pin
+  # and leaves out the launch clock latency. The skew is taken over the
+  # arrivals at D, which include it.
   foreach corner $option(corners) {
     foreach lane [lsort [dict keys $sources]] {
       foreach side {write read} {

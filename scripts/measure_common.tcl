@@ -53,8 +53,8 @@ proc read_libraries {corner memories args} {
   }
 }
 
-# Netlist and estimated parasitics of one level, in OpenROAD, for use until
-# sign-off has written its own
+# Netlist and estimated parasitics of one level, run in OpenROAD
+# The estimate stands in for the sign-off extraction until that exists.
 proc export_level {memories} {
   global option
   read_libraries slow $memories
@@ -80,8 +80,8 @@ proc export_level {memories} {
   }
   write_verilog -remove_cells $physical $::env(MEASURE_NETLIST)
 
-  # Global routing, as the flow sets it up, for a tree judged before the
-  # detailed route
+  # Global routing as set up in the flow, for a clock tree checked before
+  # detailed routing
   if {$option(estimate) eq "global_route"} {
     lassign [split $::env(MEASURE_LAYERS) -] low high
     set_global_routing_layer_adjustment $low-$high 0.25
@@ -94,7 +94,7 @@ proc export_level {memories} {
   exit 0
 }
 
-# Both levels linked in OpenSTA, one SPEF per engine copy. Returns the copies.
+# Link both levels in OpenSTA, one SPEF per engine copy
 proc link_levels {corner memories} {
   global option
   read_libraries $corner $memories
@@ -116,8 +116,8 @@ proc run_tool {tool log} {
   }
 }
 
-# Netlist and parasitics of each level, exported from its database when one
-# is given. Returns the parasitics by level and corner.
+# Netlist and parasitics of each level, exported from the database if one is
+# given
 proc gather_levels {} {
   global option spef
   file mkdir $option(out)

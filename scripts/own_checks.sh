@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The project's own checks on the routed levels, run by 'make signoff' once
-# both sign-off runs are done. Parasitics are sign-off's own extraction.
+# Project checks on the routed levels, run by 'make signoff'
+# They must run after both sign-off runs, because the parasitics are taken
+# from the sign-off extraction.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -28,7 +29,7 @@ check flat_timing tclsh scripts/flat_timing.tcl "${levels[@]}" --out "$out/flat"
 check gray_pointers tclsh scripts/gray_report.tcl --odb "$top_results/6_final.odb" \
   --spef "slow=$top_rc/SS.spef" --spef "fast=$top_rc/FF.spef"
 
-# The Gray report must fail when a pointer it expects is not in the database
+# Gray report on missing pointers
 gray_missing() {
   local report=$out/gray_missing.txt
   ! tclsh scripts/gray_report.tcl --odb "$top_results/6_final.odb" --lanes 4 --bits 6 \
@@ -47,7 +48,7 @@ check gray_table python3 scripts/result_tables.py gray --log "$out/gray_pointers
 check reset_sweep_table python3 scripts/result_tables.py sweep --out "$out/tables"
 check excerpts python3 scripts/result_tables.py excerpts --out "$out/tables"
 
-# Every item line of every check, for the run records
+# Item lines for the run records
 grep -h -E "^(PASS|FAIL) " "$out"/*.log >"$out/items.txt"
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

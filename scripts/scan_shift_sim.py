@@ -20,12 +20,12 @@ TOP_DB = ROOT / "build/aldeburgh_corr/results/asap7/aldeburgh_corr/base/3_place.
 ENGINE = "corr_engine"
 TOP = "aldeburgh_corr"
 
-# The platform's models exist as RVT only, so the LVT and SLVT cells are
-# built from them under their own names.
+# The platform has Verilog models for RVT cells only. The LVT and SLVT
+# models are made from them by renaming.
 VARIANTS = ["L", "SL"]
 
-# In a zero-delay run a flop feeding a flop behind a clock gate could race
-# the gated edge, so every flop output gets 10 ps in the build copy.
+# Flop outputs get a 10 ps delay in the build copy, because in a zero-delay
+# run a flop feeding a flop behind a clock gate can race the gated edge.
 FLOP_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
 
 CONNECTION = re.compile(r"\.(\w+)\s*\(((?:[^()\\]|\\\S+\s)*)\)")
@@ -137,7 +137,7 @@ def scan_sinks(netlist, net, inverted, scan_out, depth=0):
 
 
 def trace_chain(netlist, scan_in, scan_out, engine_chain=None):
-    """Follow one chain from its input port; return (flops, inversions) or raise Failure."""
+    """Follow one chain from its input port and return (flops, inverted)."""
     flops = 0
     inverted = False
     net = scan_in
@@ -213,7 +213,7 @@ def prbs(length, seed):
 
 
 def simulate(level, netlists, chains, build, window, timeout):
-    """Shift a sequence through every chain; return scan_out per chain and cycle."""
+    """Shift a sequence through each chain and return scan_out per chain and cycle."""
     folder = build / level
     count = len(chains)
     longest = max(length for length, _ in chains)
@@ -250,7 +250,10 @@ def simulate(level, netlists, chains, build, window, timeout):
 
 
 def compare(stream, observed, length, inverted):
-    """Compare scan_out with scan_in delayed by the chain length; return (compared, first mismatch)."""
+    """Compare scan_out with scan_in delayed by the chain length.
+
+    Returns the number of bits compared and the cycle of the first mismatch.
+    """
     compared = 0
     for cycle in range(length - 1, len(observed)):
         expected = str(stream[cycle - length + 1] ^ int(inverted))

@@ -15,7 +15,8 @@ def finish(results):
     passed = sum(1 for ok in results if ok)
     print(f"{passed} passed, {len(results) - passed} failed")
     sys.stdout.flush()
-    # openroad -python turns every sys.exit into status 1 with a traceback
+    # os._exit keeps the status, because openroad -python turns any sys.exit
+    # into status 1 with a traceback
     os._exit(0 if results and all(results) else 1)
 
 
@@ -92,7 +93,7 @@ def main():
     item(results, copies == args.copies,
          f"slvt/engine_copies {copies} instances of {args.engine_master} in the top, expected {args.copies}")
 
-    # The whole block counts every engine copy
+    # Whole block with all engine copies
     share_item(results, "total", top_slvt + copies * engine_slvt, top_cells + copies * engine_cells,
                args.limit)
     finish(results)

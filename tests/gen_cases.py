@@ -417,9 +417,9 @@ def engine_basic(rng, pool):
 
 def engine_states(rng, pool):
     """Random loaded states, including restarts, disabled and wrapping counts."""
-    # The engine only copies the channel number into its header. Numbers are
-    # drawn from 0 to 87 as for the eight-engine top, so these slots stay the
-    # ones the engine was signed off with.
+    # Channel numbers are drawn from 0 to 87, the range of an eight-engine top,
+    # to keep the slots that the engine was signed off with. The engine only
+    # copies the number into its header.
     slots = SlotList(pool)
     for index in range(30):
         config = random_word1(rng, int(rng.integers(0, 88)),

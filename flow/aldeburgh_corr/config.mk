@@ -24,9 +24,9 @@ export ADDITIONAL_LIBS = $(MEMORY_LIBS)
 export SYNTH_CANONICALIZE_TCL = $(STEPS)/blackbox_params.tcl
 
 # Floorplan
-# The outline was sized at the RTL freeze for 53% of the core in the
-# synthesized cells, the memories and the engine outlines, 1.25:1 and wider
-# east to west, with a 2.16 um margin (run top-11), and is fixed from then on.
+# Fixed outline, sized at the RTL freeze for 53% utilization by the
+# synthesized cells, memories and engines. It is 1.25:1, wider east to west,
+# with a 2.16 um core margin.
 export DIE_AREA = 0 0 244.035 196.092
 export CORE_AREA = 2.16 2.16 241.866 193.86
 export MIN_ROUTING_LAYER = M2
@@ -43,9 +43,9 @@ export KEEPOUT_SIZE = 20
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 
-# Routed wires came out longer than global routing's. With no margin 53 pins
-# ended up to 26% over the slew limit, and with 20% still 18 pins 5% over at
-# the fast corner, so repair_design keeps 30%.
+# repair_design keeps a 30% slew margin because routed wires are longer than
+# the global route estimates. A 20% margin still left 18 pins 5% over the
+# limit at the fast corner.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export SCAN_CHAINS = core_clk core_clk core_clk core_clk core_clk core_clk lane0_rclk lane1_rclk lane2_rclk ring_clk
@@ -53,15 +53,15 @@ export SCAN_CHAINS = core_clk core_clk core_clk core_clk core_clk core_clk lane0
 # Clock tree
 # SLVT buffers and clusters of 40 registers take one level out of the tree.
 # post_cts.tcl lays a trunk of BUFx24 every 110 um, at twice the spacing, from
-# the core_clk pin to the tree's root in the middle of the die. The engines'
-# branches take no extra stage, since their own trees are now shallower.
+# the core_clk pin to the root in the middle of the die. The engine branches
+# get no extra stage, since the engine trees are shallow.
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 30
 export CLOCK_TRUNK = core_clk 110 0
 export PRE_CTS_TCL = $(STEPS)/memory_clocks.tcl
 
-# Hold read about 8 ps worse after routing than at global route, so the top
+# Hold reads about 8 ps worse after routing than at global route, so the top
 # repairs to 15 ps.
 export HOLD_SLACK_MARGIN = 15
 
@@ -69,8 +69,8 @@ export HOLD_SLACK_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(STEPS)/grt_repair.tcl
 
 # ECO
-# The routed database is repaired on its own extraction. Hold is taken to
-# 5 ps, and a register leaf over 45 ps of clock slew at the slow corner is
+# The routed database is repaired on its extracted parasitics. Hold is taken
+# to 5 ps, and a register leaf over 45 ps of clock slew at the slow corner is
 # split, since the typical corner reads a few ps more at sign-off.
 export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW = 45

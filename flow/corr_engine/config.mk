@@ -6,9 +6,10 @@ export DESIGN_NICKNAME = corr_engine
 include $(FLOW_DIR)/common.mk
 
 # Floorplan
-# Outline near 70% utilization, wider than tall so that two stacked engines
-# and a second tile row fit under the bank row at the top. Signals stay on M5
-# and below so that the top routes across every engine on M6 and M7.
+# The outline is near 70% utilization and wider than tall, so that two
+# stacked engines and a second tile row fit under the bank row at the top.
+# Signals stay on M5 and below so that the top can route over the engines on
+# M6 and M7.
 export CORE_UTILIZATION ?= 70
 export CORE_ASPECT_RATIO = 0.8
 export CORE_MARGIN = 0.54
@@ -21,8 +22,8 @@ export PDN_TCL = $(STEPS)/engine_pdn.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
 
 # Clock tree
-# Flat timing at the top reads hold inside a block a few ps worse than the
-# block alone, so the engine keeps twice the common margin.
+# The engine repairs hold to twice the common margin because flat timing at
+# the top reads hold inside the block a few ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 20
 
 # SLVT clock buffers in larger clusters

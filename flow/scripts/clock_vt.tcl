@@ -1,11 +1,5 @@
 # Hold by the launching leaf's threshold voltage
 
-# A few hold misses can be left after the ECO's route, at an SRAM input whose
-# 50 ps hold the estimates got slightly wrong (run top-12: -2.0 ps at the fast
-# corner). The leaf buffer that clocks the launching register is swapped from
-# SLVT to RVT, which launches it a few ps later. The flavours share their
-# layout, so the routing stays as it is. A swap is kept only if the miss
-# raises the worst setup or hold slack over both corners.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -25,6 +19,12 @@ proc worst {} {
   return [tcl::mathfunc::min {*}$slacks]
 }
 
+# Leaf swaps
+# A few hold misses can be left after the ECO route, at SRAM inputs whose
+# 50 ps hold the estimates get slightly wrong. The leaf buffer that clocks the
+# launching register is swapped from SLVT to RVT, which launches it a few ps
+# later. Both flavours share one layout, so the routing stays as it is. A swap
+# is kept only if it raises the worst setup or hold slack over both corners.
 set swapped 0
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20] {
   set start [get_property $path startpoint]

@@ -1,15 +1,12 @@
 # ECO on the routed top
 
-# The routed database is repaired on its own extracted parasitics, at both
-# corners, for what the flow's estimates left: slew over the limit and hold
-# under the margin. Only new and resized cells move. One session cannot hold
-# both modes, so the functional pass writes 7_1_func, and the shift pass
-# takes hold in scan shift from there, routes and writes the ECO variant's
-# 6_1_fill.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# One session cannot hold both modes. The functional pass writes 7_1_func,
+# and the shift pass repairs hold in scan shift from there, routes and writes
+# 6_1_fill of the ECO variant.
 set pass $::env(ECO_PASS)
 set base [file join [file dirname $::env(RESULTS_DIR)] base]
 if {$pass eq "func"} {
@@ -40,7 +37,7 @@ proc report_state {label} {
 
 report_state "$pass before"
 
-# Pin sets and locations of every signal net, to find what the edits touch
+# Nets and masters before the edits
 set block [ord::get_db_block]
 proc net_shape {net} {
   set pins {}
@@ -69,10 +66,10 @@ remove_fillers
 global_route -start_incremental
 
 # Clock leaves
-# A few register leaves come out of routing near the clock slew limit, and
-# their buffer is already the largest, so each is split in two. The second
-# buffer hangs on the same input net and takes the sinks on the far side of
-# the median along the leaf's longer axis, so both halves keep their delay.
+# A few register leaves come out of routing near the clock slew limit with
+# the largest buffer already in place, so each is split in two. The second
+# buffer hangs on the same input net and takes the sinks beyond the median
+# along the longer axis of the leaf, which keeps the delay of both halves.
 set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set leaves {}
 if {$pass eq "func"} {
@@ -138,8 +135,8 @@ if {$pass eq "func"} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# repair_timing can leave a few endpoints in every round, so each one still
-# under 0 ps gets one delay cell of its own.
+# repair_timing can leave a few hold endpoints under 0 ps. Each of them gets
+# a delay cell in front of it.
 set index 0
 foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
   set pin [get_property $path endpoint]
@@ -181,13 +178,11 @@ foreach inst $unchanged {
 }
 check_placement
 
-# The nets whose pins changed or moved lose their wires. An incremental
-# detailed route stopped twice with DRT-1231 (a pin without an access point)
-# on pins that the edits had not touched, in run top-10 on a scan input
-# beside new cells and in run top-12 on a flop's D pin with no new cell
-# beside it, even with every net within 2 um routed again. So the shift pass,
-# which routes, takes the wires off every signal net and routes the whole
-# block from its global route, as the first route did.
+# Nets whose pins changed or moved lose their wires. The shift pass, which
+# routes, strips all signal nets and routes the whole block from its global
+# route, because an incremental detailed route can stop with DRT-1231 (a pin
+# without an access point) on pins the edits did not touch, even with all
+# nets within 2 um ripped up.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -204,9 +199,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 972 "$touched nets routed again"
 
-# The clock trunk of run top-12 carried a rule of twice the width, which left
-# non-rectangular M5 spots at its vias. It is routed at twice the spacing
-# only, as the tree stage now builds it.
+# The trunk is given a spacing-only rule in case its database carries the
+# double-width one, whose wide wires leave non-rectangular M5 shapes at vias.
 if {$pass eq "shift"} {
   create_ndr -name clock_trunk_spaced -spacing {M2:M7 *2}
   foreach net [$block getNets] {

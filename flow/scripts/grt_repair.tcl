@@ -4,7 +4,7 @@
 # without moving its last endpoint (2 ps on one scan input at the top), and
 # neither -max_passes nor -max_iterations stops it. Setup is repaired first,
 # and the hold repair may add buffers up to 2% of the instances. Each pin it
-# leaves gets one delay buffer of its own.
+# leaves failing then gets a single delay buffer.
 if {[info commands ::repair_timing_stock] eq ""} {
   rename ::repair_timing_helper ::repair_timing_stock
   proc ::repair_timing_helper { args } {

@@ -29,7 +29,7 @@ foreach row [$block getRows] {
   }
 }
 
-# Placement and every routing layer blocked
+# Placement and all routing layers blocked
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {

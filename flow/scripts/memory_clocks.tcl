@@ -21,9 +21,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 940 "[llength $::memory_clock_pins] memory clock pins taken off the tree"
 
 # Clock gates
-# The RTL's ICGx1 took 61 ps to drive its branch, the slowest stage of the
-# deepest branch (the ring node's status copy), so every gate becomes the
-# SLVT ICGx3 of the same function.
+# Each ICGx1 of the RTL is swapped for the SLVT ICGx3. The ICGx1 takes 61 ps
+# to drive its branch, the slowest stage of the deepest branch (the status
+# copy in the ring node).
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 set gates 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,4 +1,4 @@
-# Wire estimates and memory derates, read by every stage after its SDC
+# Wire estimates and memory derates, read by each stage after its SDC
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -3,9 +3,8 @@
 # Leaf parents
 # The tree builder puts each branch buffer at the geometric middle of its
 # part of the die, but the sinks are not spread evenly (the engine tiles hold
-# none), so some last branches ran 100 um from their buffer to a leaf at the
-# edge and cost that leaf up to 99 ps. Each buffer that drives leaves moves
-# to the middle of them.
+# none). A last branch can then run 100 um to a leaf at the edge and cost it
+# up to 99 ps, so each buffer that drives leaves is moved to their middle.
 set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
@@ -35,8 +34,8 @@ utl::info FLW 946 "$moved leaf parents moved to the middle of their leaves"
 
 # Clock trunk
 # The tree builder reaches its two roots (registers and macros) from the pin
-# beside the keep-out with wire buffers over long hops, and the register
-# tree's own root in the middle of the die is one more stage. The wire
+# beside the keep-out with wire buffers over long hops, and the root of the
+# register tree in the middle of the die is one more stage. The wire
 # buffers and these three roots are removed, and a chain of large buffers,
 # one every CLOCK_TRUNK um, runs from the pin to the middle and
 # drives the first branches directly.
@@ -110,10 +109,9 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
   utl::info FLW 943 "$port trunk: [llength $chain] wire buffers and the roots $removed replaced by [expr {$count + 1}] $cell\
  over [format %.0f $length] um to [llength $loads] loads"
 
-  # Trunk wires at twice the spacing. They keep the plain width: at twice the
-  # width, the union of a wide wire and a via or a plain wire is no rectangle,
-  # which the kit forbids on M4 to M7 (M5.AUX.3), and the router left nine
-  # such spots on the trunk (run top-12).
+  # Trunk wires get twice the spacing but keep the plain width. A wide wire
+  # joined to a via or a plain wire forms a non-rectangular shape, which the
+  # PDK forbids on M4 to M7 (M5.AUX.3).
   create_ndr -name clock_trunk -spacing {M2:M7 *2}
   set trunk_nets [list [[$bterm getNet] getName]]
   foreach inst [$block getInsts] {
@@ -125,11 +123,11 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
     assign_ndr -ndr clock_trunk -net $name
   }
 
-  # The tree builder balances the engines against an estimate of the register
-  # tree that global routing makes 30 to 40 ps slower, and the fast corner
-  # shortens the engines' own tree by a further 40 ps. Their branches get
-  # macro_stages more buffers at the trunk's end, so that they do not run
-  # ahead of the registers.
+  # The engine branches get macro_stages more buffers at the end of the trunk
+  # so that they do not run ahead of the registers. The tree builder balances
+  # them against a register tree estimate that global routing makes 30 to
+  # 40 ps slower, and the fast corner shortens the engine trees by a further
+  # 40 ps.
   set macro_loads {}
   set macro_iterms {}
   set x_sum 0.0
@@ -170,10 +168,10 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
 }
 
 # Memories onto the register tree
-# Each memory gets a buffer of its own, fed from the net that feeds the
+# Each memory gets a separate buffer, fed from the net that feeds the
 # nearest register leaf, so that it is clocked with the registers around it.
-# The buffer stands beside that leaf's buffer and not at the memory's pins,
-# because the rows along the bank row are fed poorly (1.7% drop there).
+# The buffer stands beside that leaf's buffer and not at the memory pins,
+# because the rows along the bank row have a poor supply (1.7% IR drop).
 # The tree builder also leaves a few registers on a branch net, up to 100 um
 # from its buffer (157 ps of clock slew at sign-off), so those move to their
 # nearest leaf first.

@@ -1,7 +1,7 @@
-# Scan enable on every scan flop
+# Scan enable onto the scan flops
 
 # This runs before the floorplan repairs tie fanout, which would otherwise
-# give each tied SE and SI pin a tie cell of its own. SI stays open until the
+# give each tied SE and SI pin a separate tie cell. SI stays open until the
 # chains are stitched.
 
 set block [ord::get_db_block]

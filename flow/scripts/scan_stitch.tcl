@@ -46,7 +46,7 @@ proc clock_domain { inst } {
 }
 
 # A flop fed from a port or from another domain may be a synchronizer's first
-# stage, which must never end a chain. The source flop's QN reaches it through
+# stage, which must not end a chain. The source flop's QN reaches it through
 # the inverter of the scan flop mapping, so inverters are passed like buffers.
 proc ends_badly { inst domain domains } {
   set net [[$inst findITerm D] getNet]
@@ -106,7 +106,7 @@ proc port_buffer { bterm inner_net direction } {
   $buffer setPlacementStatus PLACED
 }
 
-# The scan output's old driver, a tie cell or a port buffer, goes
+# Old scan output driver (tie cell or port buffer) removed
 proc release_output { bterm } {
   set net [$bterm getNet]
   if {$net eq "NULL"} {

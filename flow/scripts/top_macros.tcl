@@ -135,7 +135,7 @@ put [lindex $queues 0] $queue_x $queue_y R0
 put [lindex $queues 1] $queue_x [expr {$queue_y + $queue_height + $queue_gap}] R0
 
 # Soft blockages
-# Global placement keeps logic out of every narrow channel between macros and
+# Global placement keeps logic out of the narrow channels between macros and
 # out of a strip along each memory's pin edge, while repair and hold buffers
 # can still be legalized there.
 set narrow 12.0

@@ -1,12 +1,11 @@
 # Well taps in short rows
 
-# The tap step places taps at a fixed pitch, so a row segment between two
-# macros narrower than that pitch can get none, and the cells in it then sit
-# on a floating n-well (run top-12: 174 cells in the strips between the bank
-# pairs and beside the dump queues), and sign-off also wants a tap within
-# 30 um of every cell. Taps are added in free sites until every cell lies
-# within 25 um of one in its own row segment. Taps have no signal pins, so
-# the routing stays as it is and only the fill is laid again.
+# The tap step uses a fixed pitch, so a row segment between two macros that
+# is narrower than the pitch can get no tap, and its cells then sit on a
+# floating n-well. Sign-off also wants a tap within 30 um of each cell. Taps
+# are added in free sites until each cell lies within 25 um of one in its row
+# segment. Taps have no signal pins, so the routing stays as it is and only
+# the fill is placed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
