@@ -131,7 +131,7 @@ three, word 0 and word 1 in separate memories).
        enabled and not yet active.
      - four-state simulation, which starts every memory unknown (0 of 176
        used entries unknown after reset); ``records``; sign-off's gate-level
-       runs from random memory contents once the top is routed
+       runs of the routed netlist from three random starts and from all ones
    * - 15
      - Gating ``incr_axis_tready`` and ``dump_axis_tvalid`` with an
        asynchronous reset at the pin can change them just before the

@@ -118,7 +118,7 @@ estimates got slightly wrong. A trial on sign-off's parasitics gave:
      - +3.64
      - 14.62
 
-Setup was unchanged (worst +21.4 ps at SS, elsewhere). ``flow/scripts/clock_vt.tcl``
+Setup was unchanged (worst +21.4 ps at SS, elsewhere). ``flow/scripts/clock_vt.tcl`` (now part of ``vt_repair.tcl``)
 makes that swap for any hold miss left after the route, and keeps it only
 if the worst slack over both corners rises. The flavours share one layout,
 so only the GDS changes.

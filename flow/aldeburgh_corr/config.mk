@@ -74,3 +74,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(STEPS)/grt_repair.tcl
 # split, since the typical corner reads a few ps more at sign-off.
 export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW = 45
+
+# Setup margin for the threshold-voltage swaps after the ECO route, on the
+# flow's extraction, which read 3 ps below sign-off's on the drop path.
+export VT_SETUP_MARGIN = 10

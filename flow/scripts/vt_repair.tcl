@@ -1,4 +1,4 @@
-# Hold by the launching leaf's threshold voltage
+# Setup and hold by threshold voltage
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -11,12 +11,55 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
-proc worst {} {
+proc worst_slack {type} {
   set slacks {}
   foreach corner $::env(CORNERS) {
-    lappend slacks [sta::worst_slack -min -scene $corner] [sta::worst_slack -max -scene $corner]
+    lappend slacks [sta::worst_slack $type -scene $corner]
   }
   return [tcl::mathfunc::min {*}$slacks]
+}
+
+# Data path swaps for setup
+# The ECO routes every net again, so the last setup misses only show on the
+# final extraction. Cells on a path short of the margin are swapped to SLVT
+# one at a time. Both flavours share one layout, so the routing stays as it
+# is. A swap is kept only if it raises the worst setup slack and leaves the
+# worst hold slack at least where it was or above zero.
+set margin $::env(VT_SETUP_MARGIN)
+set swapped 0
+for {set round 0} {$round < 3 && [worst_slack -max] < $margin} {incr round} {
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 20] {
+    foreach pin [[$path path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_ports -quiet [get_full_name $pin]] ne ""} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+        continue
+      }
+      set twin ${base}_ASAP7_75t_SL
+      if {[get_lib_cells -quiet */$twin] eq ""} {
+        continue
+      }
+      set setup [worst_slack -max]
+      set hold [worst_slack -min]
+      replace_cell $cell $twin
+      if {[worst_slack -max] > $setup && [worst_slack -min] >= min($hold, 0)} {
+        utl::info FLW 989 [format "%s to SLVT: worst setup %.1f ps to %.1f ps" [get_full_name $cell] $setup \
+          [worst_slack -max]]
+        incr swapped
+      } else {
+        replace_cell $cell $master
+      }
+    }
+  }
+}
+utl::info FLW 986 [format "%d data path cells swapped, worst setup %.1f ps, worst hold %.1f ps" $swapped \
+  [worst_slack -max] [worst_slack -min]]
+
+proc worst {} {
+  return [expr {min([worst_slack -min], [worst_slack -max])}]
 }
 
 # Leaf swaps
