@@ -76,5 +76,7 @@ export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW = 45
 
 # Setup margin for the threshold-voltage swaps after the ECO route, on the
-# flow's extraction, which read 3 ps below sign-off's on the drop path.
-export VT_SETUP_MARGIN = 10
+# flow's extraction. Flat timing reads an input port path about 18 ps worse
+# than sign-off's view of the top, because the mean clock arrival that the
+# port budgets count from then includes the engines' registers.
+export VT_SETUP_MARGIN = 30

@@ -23,31 +23,52 @@ proc worst_slack {type} {
 # The ECO routes every net again, so the last setup misses only show on the
 # final extraction. Cells on a path short of the margin are swapped to SLVT
 # one at a time. Both flavours share one layout, so the routing stays as it
-# is. A swap is kept only if it raises the worst setup slack and leaves the
-# worst hold slack at least where it was or above zero.
+# is. A swap is kept only if it raises the path's slack, keeps the worst
+# setup slack, and leaves the worst hold slack where it was or above zero.
+proc endpoint_slack {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  set slack ""
+  foreach path [find_timing_paths -to $pin -path_delay max] {
+    set value [get_property $path slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
 set margin $::env(VT_SETUP_MARGIN)
 set swapped 0
 for {set round 0} {$round < 3 && [worst_slack -max] < $margin} {incr round} {
   foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 20] {
+    set end [get_full_name [get_property $path endpoint]]
+    set cells {}
     foreach pin [[$path path] pins] {
       set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq "" || [get_ports -quiet [get_full_name $pin]] ne ""} {
-        continue
+      if {$cell ne "" && [get_ports -quiet [get_full_name $pin]] eq ""} {
+        lappend cells [get_full_name $cell]
       }
+    }
+    foreach name [lsort -unique $cells] {
+      set cell [get_cells $name]
       set master [get_property $cell ref_name]
-      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base] || [regexp {^(ICG|DHL|DLL)} $master]} {
         continue
       }
       set twin ${base}_ASAP7_75t_SL
       if {[get_lib_cells -quiet */$twin] eq ""} {
         continue
       }
+      set before [endpoint_slack $end]
       set setup [worst_slack -max]
       set hold [worst_slack -min]
       replace_cell $cell $twin
-      if {[worst_slack -max] > $setup && [worst_slack -min] >= min($hold, 0)} {
-        utl::info FLW 989 [format "%s to SLVT: worst setup %.1f ps to %.1f ps" [get_full_name $cell] $setup \
-          [worst_slack -max]]
+      if {[endpoint_slack $end] > $before && [worst_slack -max] >= $setup && [worst_slack -min] >= min($hold, 0)} {
+        utl::info FLW 989 [format "%s to SLVT: %s %.1f ps to %.1f ps, worst setup %.1f ps" $name $end $before \
+          [endpoint_slack $end] [worst_slack -max]]
         incr swapped
       } else {
         replace_cell $cell $master
