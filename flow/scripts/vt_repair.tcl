@@ -43,8 +43,10 @@ proc endpoint_slack {name} {
 set margin $::env(VT_SETUP_MARGIN)
 set swapped 0
 for {set round 0} {$round < 3 && [worst_slack -max] < $margin} {incr round} {
+  # Path objects do not survive a swap, so each path is first taken down as
+  # its endpoint and cell names.
+  set paths {}
   foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 20] {
-    set end [get_full_name [get_property $path endpoint]]
     set cells {}
     foreach pin [[$path path] pins] {
       set cell [get_cells -quiet -of_objects $pin]
@@ -52,7 +54,11 @@ for {set round 0} {$round < 3 && [worst_slack -max] < $margin} {incr round} {
         lappend cells [get_full_name $cell]
       }
     }
-    foreach name [lsort -unique $cells] {
+    lappend paths [list [get_full_name [get_property $path endpoint]] [lsort -unique $cells]]
+  }
+  foreach entry $paths {
+    lassign $entry end cells
+    foreach name $cells {
       set cell [get_cells $name]
       set master [get_property $cell ref_name]
       if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base] || [regexp {^(ICG|DHL|DLL)} $master]} {
