@@ -53,10 +53,10 @@ Six engines
      - Source
    * - ``corr_engine`` (one)
      - 7,161
-     - engine-8 and engine-9, placed
+     - engine-8 to engine-10, placed
    * - ``aldeburgh_corr`` own cells
      - 30,835
-     - top-12, placed
+     - top-12 and top-13, placed
    * - Total with 6 engines
      - 73,801
      -

@@ -274,6 +274,50 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - see the record
      - 53.0%
      - :doc:`six-engine-route`
+   * - engine-10
+     - corr_engine
+     - GDS, sign-off (``make signoff``, run top-13)
+     - +42.1
+     - 0
+     - +15.9 (FF)
+     - none
+     - 0
+     - 8,505 with tree and hold
+     - not read
+     - :doc:`release-run`
+   * - top-13
+     - aldeburgh_corr
+     - GDS, ECO, sign-off (``make signoff``), sign-off figures
+     - -5.5
+     - -5.5
+     - +5.6 (FF, both modes)
+     - none
+     - 0
+     - 30,835 placed
+     - 53.0%
+     - :doc:`release-run`
+   * - top-13b
+     - aldeburgh_corr
+     - threshold-voltage step on top-13's ECO database, sign-off figures
+     - +30.4
+     - 0
+     - +4.5 (FF, both modes)
+     - none
+     - 0
+     - 40,154 routed
+     - 53.0%
+     - :doc:`release-run`
+   * - top-14
+     - aldeburgh_corr
+     - ``make signoff`` in one call (with engine-11), sign-off figures
+     - +30.4
+     - 0
+     - +4.5 (FF, both modes)
+     - none
+     - 0
+     - 30,835 placed
+     - 53.0%
+     - :doc:`release-run`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the engine
 outlines (eight up to top-10, six from top-11) over the core, as the plan

@@ -11,56 +11,64 @@ channels with that error removed from each carrier. A channel manager
 exchanges NCO increments and dump records with the baseband processor over
 two 64-bit AXI4-Streams, and a register ring carries the configuration.
 
-![Top level after routing (run top-12)](runs/aldeburgh_corr_final.png)
+![Top level after routing (run top-14)](runs/aldeburgh_corr_final.png)
 
-Both levels give `SIGNOFF PASS` on their final databases: the engine
-partition (run engine-9) and the top after its scripted ECO (run top-12).
-The project's own checks all pass on the final top (clock insertion 343.7 ps
-at SS against 350 ps, flat timing, Gray pointers, scan shift, four-state
-reset, SLVT share). The design is still not fully signed off: the placed
-cell count misses the requirement's size (listed in `signoff/pending`), and
-`make signoff` has not yet reached that verdict in one call. Run top-12
-started from a clean checkout and stopped in the ECO (a detailed-route error,
-DRT-1231). The ECO was rewritten and the same checkout carried on, and two
-more ECO steps (well taps and one leaf buffer's threshold voltage) were added
-after the top's first sign-off and run by hand there; `make eco-top` now runs
-them. Figures below come from that checkout at commit 1d73a21. The RTL is
-frozen, and the die outline is fixed at 244.035 x 196.092 um (47,853 um2).
+## Status
+
+Both levels give `SIGNOFF PASS`. One `make signoff` in a clean checkout of
+commit 88dcbc0 (run top-14) built the engine and the top with its ECO to
+GDS, signed off both levels and ran the project's own checks, and it gave
+every figure below. They were first measured on run top-13's database with
+the ECO's last step run by hand (run top-13b), and top-14 reproduced them.
+Two requirements are missed and stay open in `signoff/pending`: the clock
+insertion across both levels (355.8 ps against 350 ps at SS, with 84.1 ps
+of skew against 80 ps) and the placed cell count (73,801 against about
+53,000). Every other target is met. The RTL is frozen, and the die outline
+is fixed at 244.035 x 196.092 um (47,853 um2).
 
 ## Targets and results
 
 Figures come from sign-off (`signoff run`, extracted parasitics, 5% OCV)
-unless the row names one of the project's own scripts. Run top-12 is the
-six-engine top built from a clean checkout as described above (see
-[runs/six-engine-route.rst](runs/six-engine-route.rst)); engine-9 is the
-engine with its SLVT clock tree, built in the same checkout.
+unless the row names one of the project's own scripts, which read
+sign-off's parasitics of both levels linked flat.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns | engine +42.1 ps, top +21.4 ps | engine-9, top-12 |
-| Hold at SS, TT and FF, both modes | met | engine +15.9 ps (FF); top +3.6 ps (FF, both modes) | engine-9, top-12 |
-| Flat setup and hold, both levels linked (own script) | met | setup +4.3 ps at SS (`incr_axis_tlast`), hold +3.6 ps at FF (func), +4.1 ps (shift) | top-12 |
+| Core clock, setup at SS | 0.833 ns | engine +42.1 ps, top +30.4 ps | engine-10, top-13b |
+| Hold at SS, TT and FF, both modes | met | engine +15.9 ps (FF); top +4.5 ps (FF, both modes) | engine-10, top-13b |
+| Flat setup and hold, both levels linked (own script) | met | setup +28.4 ps at SS (`incr_axis_tvalid`), hold +5.6 ps at FF in both modes | top-13b |
 | Channels per 12,288-cycle block | 66 or more | 66 | bench `workload` |
 | Correction latency | 90 cycles or less | 75 | bench `workload` |
 | Epoch exit spread across lanes | 0 cycles | 0 | bench `workload` |
-| Reset sweep (20 runs) | all hold | 20 of 20 | bench `reset_sweep` |
-| Coverage, lines and branches | 90% | top 98.8% and 97.7%; engine 100% and 100% | top-12, engine-9 |
-| Insertion delay across both levels (own script) | 350 ps | 343.7 ps at SS, 259.4 ps at FF | top-12 |
-| Skew across both levels (own script) | 80 ps | 72.1 ps at SS, 62.8 ps at FF | top-12 |
-| Clock slew at TT | 60 ps | engine 29.4 ps, top 42.8 ps | engine-9, top-12 |
-| Gray pointer skew and delay (own script) | 200 ps, 700 ps | all 73 items met, worst skew 24.9 ps, worst delay 145.0 ps (SS) | top-12 |
-| SLVT share (own script) | 28% | 8.3% over all cells (7,526 of 90,814) | top-12 |
-| Static IR drop | 0.5% engine, 1.5% top | engine 0.27% (VDD), 0.35% (VSS); top 1.43% (VDD), 1.37% (VSS) | engine-9, top-12 |
-| DRC, LVS | clean | 0 and pass at both levels | engine-9, top-12 |
-| Scan shift, 17 chains (own script) | every chain shifts | 17 of 17 | top-12 |
-| Four-state reset simulation (own script) | no control output unknown | 13 of 13 | top-12 |
-| Cells as placed | about 53,000 | 73,801 before trees and hold (6 x 7,161 + 30,835) | engine-8, top-12 |
+| Reset sweep (20 runs) | all hold | 20 of 20 on the RTL and on the routed netlist from four starts ([table](runs/reset-sweep.rst), from top-14) | top-13b, top-14 |
+| Coverage, lines and branches | 90% | top 98.8% and 97.7%; engine 100% and 100% | top-13b, engine-10 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 19; engine 30 and 16 | top-13b, engine-10 |
+| Insertion delay across both levels (own script) | 350 ps | **missed**: 355.8 ps at SS (the dump queue SRAM), 300.6 ps at TT, 273.6 ps at FF | top-13 |
+| Skew across both levels (own script) | 80 ps | **missed**: 84.1 ps at SS, 78.8 ps at TT, 76.7 ps at FF | top-13 |
+| Clock slew at TT | 60 ps | engine 29.4 ps, top 39.1 ps | engine-10, top-13b |
+| Gray pointer skew and delay (own script) | 200 ps, 700 ps | all 12 buses met at SS and FF, worst skew 23.5 ps, worst delay 145.2 ps (SS) ([table](runs/gray-pointers.rst), from top-14) | top-13, top-14 |
+| SLVT share (own script) | 28% | 8.3% over all cells (7,594 of 91,184) | top-13b |
+| Static IR drop | 0.5% engine, 1.5% top | engine 0.27% (VDD), 0.35% (VSS); top 1.43% (VDD), 1.37% (VSS) | engine-10, top-13b |
+| DRC, LVS | clean | 0 and pass at both levels | engine-10, top-13b |
+| Scan shift, 17 chains (own script) | every chain shifts | 17 of 17 | top-13 |
+| Four-state reset simulation (own script) | no control output unknown | 13 of 13 | top-13 |
+| Cells as placed | about 53,000 | **missed**: 73,801 before trees and hold (6 x 7,161 + 30,835) | engine-10, top-13 |
 | Die outline | 1.25:1 at 53% | 244.035 x 196.092 um (47,853 um2), 53% starting utilization | top-11 |
-| Power at TT, workload | none | 204.2 mW (engines 6 x 5.51 mW) | top-12, engine-9 |
+| Power at TT, workload | none | 204.2 mW (engines 6 x 5.51 mW), an estimate for the SRAMs' share | top-13b, engine-10 |
 
-The engine's placed count (7,161) is taken before its clock tree and hold
-buffers, as the plan defines the count. Run records are in
-[runs/](runs/index.rst).
+The engine's placed count is taken before its clock tree and hold buffers,
+as the plan defines the count. Run records are in [runs/](runs/index.rst),
+and the run of this table in [runs/release-run.rst](runs/release-run.rst).
+
+## Results for integration
+
+| Result | Where |
+|---|---|
+| Integration notes: outline, pins, clocks, resets, port budgets, supplies, power | [doc/integration.rst](doc/integration.rst) |
+| Gray pointers, one row per bus and corner | [runs/gray-pointers.rst](runs/gray-pointers.rst) |
+| Reset sweep on the RTL and on the routed netlist | [runs/reset-sweep.rst](runs/reset-sweep.rst) |
+| Worst paths per mode and corner, IR drop per rail and level | [runs/timing-ir.rst](runs/timing-ir.rst) |
+| GDS, LEF, Liberty, netlist, SPEF and SDC of both levels | `build/handoff/` after `make signoff` (not committed) |
 
 ## What is in the repository
 
@@ -69,20 +77,20 @@ buffers, as the plan defines the count. Run records are in
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM models for simulation |
 | `tb/` | the top-level bench and the engine's own bench |
 | `model/` | the Python reference model of the interface specification |
-| `tests/` | `gen_cases.py` and the cases it generates; the project's own check benches |
+| `tests/` | `gen_cases.py` and the cases it generates, and bad inputs for the project's checks |
 | `constraints/` | one SDC per level and mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and hook scripts for both levels |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | design files for `signoff` |
-| `scripts/` | CI and the project's own measurements |
-| `doc/` | the plan, the interface specification and the design review |
-| `runs/` | run table, run records and layout pictures |
+| `scripts/` | CI, the project's own measurements and the result tables |
+| `doc/` | the plan, the interface specification, the design review and the integration notes |
+| `runs/` | run table, run records, result tables and layout pictures |
 
 ## Tools
 
 The flow needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. The machine's
-`signoff` command is the project's sign-off; only its `SIGNOFF PASS` counts
+`signoff` command is the project's sign-off. Only its `SIGNOFF PASS` counts
 as signed off.
 
 ## Commands
@@ -92,34 +100,41 @@ as signed off.
 | `make ci` | the landing checks (the test command CI runs) |
 | `make place-engine`, `make place-top` | each level through placement |
 | `make route-engine`, `make route-top` | each level to GDS; a GDS is streamed again only when its final DEF is newer |
-| `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl`), whose result sign-off reads |
+| `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl`, then well taps and the clock buffers' threshold voltage), whose result sign-off reads |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level, the project's own checks and result tables (`scripts/own_checks.sh`, logs and tables in `build/own/`) and the hand-off views |
-| `make views` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at each corner, netlist, sign-off's SPEF at each corner and the SDC of each mode (run once on top-12; nothing of it is committed) |
+| `make views` | the hand-off views of both levels in `build/handoff/` |
 | `make records RUN=NAME` | the Gray pointer, reset sweep, and timing and IR tables of a finished `make signoff`, written into `runs/` under the run's name (`scripts/result_tables.py`) |
 | `python3 tests/gen_cases.py` | regenerates the cases under `tests/cases/` |
 
+A full `make signoff` takes about 2 hours 35 minutes on this machine's 15 cores (engine on
+5 threads, top on 8).
+
 ## Open items
 
-- `make signoff` in one call. Run top-12 needed a second call after the
-  ECO's first detailed route stopped with DRT-1231 on an untouched pin, and
-  the well-tap and threshold-voltage steps were run by hand after the top's
-  first sign-off. The flow now holds all of them, but it has not run from a
-  clean checkout in one call since.
-- DRT-1231 in the ECO. The incremental detailed route of the ECO found no
-  access point on a pin that the edits had not touched, on run top-10 beside
-  new cells and on run top-12 with no new cell beside it, even with every
-  net within 2 um routed again. The cause inside the router was not found.
-  A probe on the engine and a padded try on top-10 (stopped after its first
-  pass to leave memory for top-12) did not show it. The ECO now pads new
-  cells by a site and routes every signal net again from its global route
-  (23 minutes on top-12).
 - The placed cell count is 73,801 against about 53,000, with `ENGINES` at 6,
   the accepted value nearest the size target
   ([runs/cell-count.rst](runs/cell-count.rst)). It stands in
   `signoff/pending` as `placed_cells`.
-- The top's tap step leaves short row segments between macros without taps
-  on this outline. The ECO adds them (`flow/scripts/well_taps.tcl`); the
-  floorplan stage itself does not yet.
+- DRT-1231 in the ECO. The incremental detailed route of the ECO found no
+  access point on a pin that the edits had not touched (runs top-10 and
+  top-12). The cause inside the router was not found, so the ECO routes
+  every signal net again from its global route (about 23 minutes). Whether
+  the one-site pad around new cells alone would prevent it is untested.
+- The top's tap step leaves short row segments between macros without
+  taps. The ECO adds them (`flow/scripts/well_taps.tcl`), and the
+  floorplan stage does not.
+- The clock insertion across both levels misses 350 ps at SS by 5.8 ps,
+  and the skew misses 80 ps by 4.1 ps, at the dump queue SRAM
+  `u_chan_mgr.u_queue_0` ([runs/release-run.rst](runs/release-run.rst)).
+  Its clock hangs on a branch buffer that drives eight loads over long wires
+  (86 ps), then on its own `BUFx16f`. Run top-12 met 343.7 ps with a
+  double-width trunk rule, which left non-rectangular M5 spots and was
+  dropped. A fix needs the SRAM clocks placed or driven differently at the
+  tree stage and a new route, which this release does not have.
+- Sign-off extracts one set of parasitics and uses it at SS, TT and FF, so
+  the three SPEF views are the same file.
+- The SRAMs have a typical-only model in the kit. Their timing is derated
+  twice as much as the cells, and their share of the power is an estimate.
 - Mutants that survive and change nothing a legal stimulus can show at the
   ports: engine 93, 94, 102 and 103 (the correction multiply restarting, and
   a wait line's reset); top 1, 27, 29 and 96 (the reset value of the slot-end
