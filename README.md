@@ -142,3 +142,13 @@ A full `make signoff` takes about 2 hours 35 minutes on this machine's 15 cores 
   block-advance flag, and the load-read decode's upper bound, which only
   matters once the window counter has stopped). Both levels pass the mutant
   bars (engine 30 of 30 and 16 of 20, top 27 of 30 and 19 of 20).
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`, commit decef83. Its figures come from run top-14,
+one `make signoff` from a clean checkout of commit 88dcbc0 with an empty
+build folder, which gave `SIGNOFF PASS` at both levels and reproduced
+every figure of the table above, first measured on run top-13b. Commit decef83
+differs from 88dcbc0 only in README.md, doc/, runs/ and the run names in
+`signoff/pending`, none of which the flow or sign-off reads for its
+figures. The open items above are open in the release.
