@@ -318,6 +318,17 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 30,835 placed
      - 53.0%
      - :doc:`release-run`
+   * - top-15
+     - aldeburgh_corr
+     - ``make signoff`` in one call on a new machine (commit 5c9b0f6), sign-off figures; probe of memory clock feeds on its tree
+     - +30.4
+     - 0
+     - +4.5 (FF, both modes)
+     - none
+     - 0
+     - 30,835 placed
+     - 53.0%
+     - :doc:`release-run`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the engine
 outlines (eight up to top-10, six from top-11) over the core, as the plan

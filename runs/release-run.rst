@@ -1,5 +1,5 @@
-Release runs (top-13, top-13b, top-14)
-======================================
+Release runs (top-13 to top-15)
+===============================
 
 These runs take the six-engine design from a clean checkout to sign-off in
 one ``make signoff``, with the ECO, the well taps and the threshold-voltage
@@ -157,6 +157,97 @@ the same 82 swaps, and every figure equals top-13b's:
 The only failing own check is the clock report, listed in
 ``signoff/pending``. The Gray pointer, reset sweep and timing and IR tables
 in runs/ come from this run (``make records RUN=top-14``).
+
+Run top-15
+----------
+
+Run top-15 is ``make signoff`` in a fresh clone of commit 5c9b0f6 with an
+empty build folder, on a new machine whose earlier build folders were gone.
+Commit 5c9b0f6 differs from 88dcbc0 only in README.md, doc/, runs/ and the
+run names in ``signoff/pending``. The run took 2 h 14 min in one call. The
+engine and the top gave ``SIGNOFF PASS`` (26 and 29 checks, ``record``
+matching 14 and 18 figures). Sign-off's figures of the top equal top-14's:
+setup +30.4 ps at SS, hold +4.5 ps at FF, 475,440 um of wire and 204.17 mW.
+The own checks gave the same 9 of 10, and the clock report failed at the
+same pin with the same figures (355.8 ps and 84.1 ps at SS). A CI trial in a
+fresh clone of the same commit, with an empty HOME, passed 15 of 15 in
+6 min 35 s.
+
+Memory clock feeds by arrival (probe on top-15)
+-----------------------------------------------
+
+In run top-15 the next latest ``core_clk`` sinks after the dump queue SRAM
+are registers of ``u_chan_mgr.g_port[1].u_state_port`` and
+``g_collector[1].u_dump_collector`` at 347.7 ps, and the earliest is
+``g_port[0].u_state_port.xfer_beat[35]`` at 271.7 ps. Both limits would
+therefore be met if the SRAM were clocked about 8 ps earlier, without
+anything else moving.
+
+A stage after the tree (``scripts/probes/memory_feeds.tcl``, not part of
+the flow) was tried that hangs each memory's clock buffer on
+the parent of whichever of its four nearest register leaves brings its
+arrival nearest the median register arrival. It was read with placement
+parasitics, as the tree stage is. It ran on top-15's tree database
+(``4_1_cts.odb``), and was stopped after five of the twenty memories,
+before global route, because the placement estimate ranks the memory clocks
+differently from sign-off. The dump queue's estimate was read in a session
+of its own on the same tree after the shift-mode hold step, which changes
+no clock net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Placement estimate (ps)
+     - Estimate minus the register median
+     - Sign-off, own clock report at SS (ps)
+     - Sign-off minus the median
+   * - ``u_bank_l1_s0_a.u_macro/wclk``
+     - 353.2
+     - +36.1
+     - 311.3
+     - +2.1
+   * - ``u_bank_l1_s0_b.u_macro/wclk``
+     - 345.5
+     - +28.4
+     - 291.0
+     - -18.2
+   * - ``u_bank_l1_s1_a.u_macro/wclk``
+     - 347.0
+     - +29.9
+     - 306.2
+     - -3.0
+   * - ``u_bank_l1_s1_b.u_macro/wclk``
+     - 339.3
+     - +22.2
+     - 296.3
+     - -12.9
+   * - ``u_bank_l2_s0_a.u_macro/wclk``
+     - 342.1
+     - +25.0
+     - 326.3
+     - +17.1
+   * - ``u_chan_mgr.u_queue_0.u_macro/rclk``
+     - 336.2
+     - +19.1
+     - 355.8
+     - +46.6
+
+The estimate takes the median of the top's 6,804 register clock pins
+(317.1 ps). Sign-off's median is about 309 ps over all ``core_clk`` sinks
+of both levels. The estimate puts the dump queue SRAM earlier than five
+bank SRAMs, while sign-off puts it 29 ps after the latest of them. The
+global-route estimate is no closer: on top-15's ``5_1_grt.odb``,
+``scripts/clock_report.tcl --estimate global_route`` read the latest
+``core_clk`` sink as an engine register at 382.2 ps, which is not the latest
+sink at sign-off. A feed that is chosen by either estimate cannot be trusted
+to close a miss of 6 ps, so the stage was not added to the flow.
+
+The probe also showed that, in a session that changes the netlist, a pin
+whose connection changed has no arrival until a slack is asked for again.
+The next step is to choose the SRAM's feed in the ECO, which reads
+sign-off's extraction, and to route the clock nets that it changes. That
+needs a new one-call run, which did not fit in this session.
 
 Not checked
 -----------

@@ -20,6 +20,8 @@ commit 88dcbc0 (run top-14) built the engine and the top with its ECO to
 GDS, signed off both levels and ran the project's own checks, and it gave
 every figure below. They were first measured on run top-13's database with
 the ECO's last step run by hand (run top-13b), and top-14 reproduced them.
+Run top-15, the same `make signoff` of commit 5c9b0f6 on a new machine (2 h
+14 min), reproduced them again.
 Two requirements are missed and stay open in `signoff/pending`: the clock
 insertion across both levels (355.8 ps against 350 ps at SS, with 84.1 ps
 of skew against 80 ps) and the placed cell count (73,801 against about
@@ -82,7 +84,7 @@ and the run of this table in [runs/release-run.rst](runs/release-run.rst).
 | `flow/` | ORFS configuration and hook scripts for both levels |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | design files for `signoff` |
-| `scripts/` | CI, the project's own measurements and the result tables |
+| `scripts/` | CI, the project's own measurements and the result tables; `scripts/probes/` holds a probe that is not part of the flow |
 | `doc/` | the plan, the interface specification, the design review and the integration notes |
 | `runs/` | run table, run records, result tables and layout pictures |
 
@@ -106,7 +108,7 @@ as signed off.
 | `make records RUN=NAME` | the Gray pointer, reset sweep, and timing and IR tables of a finished `make signoff`, written into `runs/` under the run's name (`scripts/result_tables.py`) |
 | `python3 tests/gen_cases.py` | regenerates the cases under `tests/cases/` |
 
-A full `make signoff` takes about 2 hours 35 minutes on this machine's 15 cores (engine on
+A full `make signoff` took 2 h 35 min (run top-14) and 2 h 14 min (run top-15) on 15 cores (engine on
 5 threads, top on 8).
 
 ## Open items
@@ -129,7 +131,10 @@ A full `make signoff` takes about 2 hours 35 minutes on this machine's 15 cores 
   Its clock hangs on a branch buffer that drives eight loads over long wires
   (86 ps), then on its own `BUFx16f`. Run top-12 met 343.7 ps with a
   double-width trunk rule, which left non-rectangular M5 spots and was
-  dropped. A fix needs the SRAM clocks placed or driven differently at the
+  dropped. A stage that chose each memory's feed by its arrival with
+  placement parasitics was probed on run top-15's tree and dropped, because
+  that estimate ranks the memory clocks unlike sign-off (the dump queue SRAM
+  earlier than five bank SRAMs, where sign-off puts it 29 ps after them). A fix needs the SRAM clocks placed or driven differently at the
   tree stage and a new route, which this release does not have.
 - Sign-off extracts one set of parasitics and uses it at SS, TT and FF, so
   the three SPEF views are the same file.
