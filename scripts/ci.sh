@@ -69,8 +69,8 @@ flow_logs() {
 
 check engine_flow_logs flow_logs
 
-# Top synthesis, which needs the engine's abstract
-check top_synth make synth-top FLOW_HOME="$FLOW_HOME"
+# Top through placement, which needs the engine's abstract
+check top_place make place-top FLOW_HOME="$FLOW_HOME"
 
 # The top's SDC, read once on the synthesized netlist
 top_sdc() {
@@ -81,17 +81,13 @@ top_sdc() {
 
 check top_constraints top_sdc
 
-# Early sign-off of constraints on both levels
+# Early sign-off of constraints and taps on both placed levels
 check engine_early signoff run signoff/corr_engine.toml --early "$engine_results/3_place.odb"
-check top_early signoff run signoff/aldeburgh_corr.toml --early "$top_results/1_2_yosys.v"
+check top_early signoff run signoff/aldeburgh_corr.toml --early "$top_results/3_place.odb"
 
 # Floorplan and scan targets
 check engine_floorplan python3 scripts/check_floorplan.py corr_engine --odb "$engine_results/3_place.odb"
-if [[ -f $top_results/3_place.odb ]]; then
-  check top_floorplan python3 scripts/check_floorplan.py aldeburgh_corr --odb "$top_results/3_place.odb"
-else
-  check top_floorplan python3 scripts/check_floorplan.py aldeburgh_corr
-fi
+check top_floorplan python3 scripts/check_floorplan.py aldeburgh_corr --odb "$top_results/3_place.odb"
 
 # Floorplan check on bad settings
 bad_input() {

@@ -34,6 +34,7 @@ export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(STEPS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(STEPS)/top_macros.tcl
 export PRE_TAPCELL_TCL = $(STEPS)/keepout.tcl
+export POST_TAPCELL_TCL = $(STEPS)/row_taps.tcl
 export PDN_TCL = $(STEPS)/top_pdn.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
