@@ -61,6 +61,9 @@ export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 30
 export CLOCK_TRUNK = core_clk 110 0
 export PRE_CTS_TCL = $(STEPS)/memory_clocks.tcl
+# The dump queues on the east edge get a branch of their own from the trunk's
+# end (post_cts.tcl).
+export MEMORY_BRANCH = u_chan_mgr.u_queue_*
 
 # Hold reads about 8 ps worse after routing than at global route, so the top
 # repairs to 15 ps.

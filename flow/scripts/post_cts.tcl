@@ -167,6 +167,26 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
   utl::info FLW 944 "$port: $macro_stages more stages ahead of $macro_count macro branches"
 }
 
+# Memories that get a branch of their own (see below) are left out here.
+set far_pins {}
+if {[env_var_exists_and_non_empty MEMORY_BRANCH] && [info exists ::memory_clock_pins]} {
+  set rest {}
+  foreach entry $::memory_clock_pins {
+    set far 0
+    foreach pattern $::env(MEMORY_BRANCH) {
+      if {[string match $pattern [lindex $entry 0]]} {
+        set far 1
+      }
+    }
+    if {$far} {
+      lappend far_pins $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  set ::memory_clock_pins $rest
+}
+
 # Memories onto the register tree
 # Each memory gets a separate buffer, fed from the net that feeds the
 # nearest register leaf, so that it is clocked with the registers around it.
@@ -274,6 +294,192 @@ if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
     utl::info FLW 942 "$inst_name ($pin_names) on [$parent getName] beside [[$best getInst] getName]"
     incr index
   }
+}
+
+# Branch of its own for far memories
+# The memories in MEMORY_BRANCH stand at the die's east edge, far from the
+# register leaves around them. Hung on their nearest leaf's parent, they share
+# a branch buffer that drives long wires to eight loads, and sign-off clocks
+# them last of all sinks (the dump queue SRAM at 355.8 ps at SS in runs top-13
+# to top-15, against a limit of 350 ps). They get a chain of buffers from the
+# trunk's end instead, laid along the straight line to their clock pins and
+# kept out of the macros, ending in one buffer per memory beside its pins.
+# The number of stages is the one whose estimated arrival at the memory pins
+# comes nearest to the median arrival at the top's register clock pins, so
+# that these memories land in the middle of the register sinks.
+proc free_spot {x y margin} {
+  # Nearest point outside every macro, grown by the margin, in DBU
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $margin}]
+      set x1 [expr {[$box xMax] + $margin}]
+      set y0 [expr {[$box yMin] - $margin}]
+      set y1 [expr {[$box yMax] + $margin}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
+proc register_median {corner} {
+  set times {}
+  update_arrivals
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set time [clock_arrival $pin $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set times [lsort -real $times]
+  return [lindex $times [expr {[llength $times] / 2}]]
+}
+
+if {[info exists far_pins] && [llength $far_pins] > 0} {
+  source [file join [file dirname $::env(POST_CTS_TCL)] clock_arrival.tcl]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chain_cell [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set last_cell [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+  set margin [expr {round(2.0 * $dbu)}]
+
+  # Trunk's end: the last trunk buffer and the net it drives
+  set last ""
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_trunk_([0-9]+)$} [$inst getName] -> index] && ($last eq "" || $index > [lindex $last 0])} {
+      set last [list $index $inst]
+    }
+  }
+  if {$last eq ""} {
+    utl::error FLW 948 "MEMORY_BRANCH needs the clock trunk (CLOCK_TRUNK)"
+  }
+  set trunk_buffer [lindex $last 1]
+  set trunk_net [[$trunk_buffer findITerm Y] getNet]
+  lassign [$trunk_buffer getLocation] start_x start_y
+
+  # Memory pins and the end point beside them, on the side that faces the core
+  set memories [dict create]
+  set end_x 0.0
+  set end_y 0.0
+  foreach entry $far_pins {
+    lassign $entry inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend memories $inst_name [list $iterm $x $y]
+    set end_x [expr {$end_x + $x / double([llength $far_pins])}]
+    set end_y [expr {$end_y + $y / double([llength $far_pins])}]
+  }
+
+  set median [register_median slow]
+  set best ""
+  set serial 0
+  foreach stages {1 2 3 4 5 6} {
+    # Chain from the trunk's end towards the memories
+    set created {}
+    set nets {}
+    set net $trunk_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set fraction [expr {double($stage) / ($stages + 1)}]
+      lassign [free_spot [expr {round($start_x + $fraction * ($end_x - $start_x))}] \
+                 [expr {round($start_y + $fraction * ($end_y - $start_y))}] $margin] x y
+      set inst [odb::dbInst_create $block $chain_cell memory_branch_${serial}_$stage]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      set net [odb::dbNet_create $block memory_branch_${serial}_$stage]
+      $net setSigType CLOCK
+      [$inst findITerm Y] connect $net
+      lappend created $inst
+      lappend nets $net
+    }
+    # One buffer per memory beside its pins
+    set memory_index 0
+    dict for {inst_name pins} $memories {
+      set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / double([llength $pins]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 2 }]] / double([llength $pins]))}]
+      lassign [free_spot $x $y $margin] x y
+      set inst [odb::dbInst_create $block $last_cell memory_branch_${serial}_m$memory_index]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      set leaf [odb::dbNet_create $block memory_branch_${serial}_m$memory_index]
+      $leaf setSigType CLOCK
+      [$inst findITerm Y] connect $leaf
+      foreach pin $pins {
+        [lindex $pin 0] connect $leaf
+      }
+      lappend created $inst
+      lappend nets $leaf
+      incr memory_index
+    }
+
+    estimate_parasitics -placement
+    update_arrivals
+    set late 0.0
+    foreach entry $far_pins {
+      lassign $entry inst_name pin_name
+      set time [clock_arrival [get_pins $inst_name/$pin_name] slow]
+      set late [expr {max($late, $time)}]
+    }
+    utl::info FLW 949 [format "memory branch of %d stages: %.1f ps at the memory pins, register median %.1f ps" \
+      $stages $late $median]
+    set stop [expr {$late > $median}]
+    if {$best eq "" || abs($late - $median) < abs([lindex $best 1] - $median)} {
+      if {$best ne ""} {
+        lassign $best - - old_created old_nets
+        foreach inst $old_created {
+          odb::dbInst_destroy $inst
+        }
+        foreach old $old_nets {
+          odb::dbNet_destroy $old
+        }
+      }
+      set best [list $stages $late $created $nets]
+    } else {
+      foreach entry $far_pins {
+        lassign $entry inst_name pin_name
+        [[$block findInst $inst_name] findITerm $pin_name] disconnect
+      }
+      foreach inst $created {
+        odb::dbInst_destroy $inst
+      }
+      foreach old $nets {
+        odb::dbNet_destroy $old
+      }
+      # Pins back on the kept chain
+      lassign $best - - kept_created kept_nets
+      set memory_index 0
+      dict for {inst_name pins} $memories {
+        foreach pin $pins {
+          [lindex $pin 0] connect [lindex $kept_nets end-[expr {[dict size $memories] - 1 - $memory_index}]]
+        }
+        incr memory_index
+      }
+    }
+    incr serial
+    if {$stop} {
+      break
+    }
+  }
+  lassign $best stages late
+  utl::info FLW 950 [format "memory branch kept: %d stages from %s, %.1f ps at %s, register median %.1f ps" \
+    $stages [$trunk_buffer getName] $late [join [dict keys $memories] ", "] $median]
 }
 
 # Port budgets count from the clock's mean arrival, which the SDC can find
