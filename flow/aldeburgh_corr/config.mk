@@ -78,6 +78,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(STEPS)/grt_repair.tcl
 # split, since the typical corner reads a few ps more at sign-off.
 export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW = 45
+# A top clock sink later than 345 ps at the slow corner on the routed
+# extraction gets an earlier driver, 5 ps inside the 350 ps insertion limit
+# of the specification.
+export ECO_LATE_CLOCK = 345
 
 # Setup margin for the threshold-voltage swaps after the ECO route, on the
 # flow's extraction. Flat timing reads an input port path about 18 ps worse
