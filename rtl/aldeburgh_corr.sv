@@ -1,9 +1,8 @@
-// Aldeburgh-CORR top level.
-// Three lanes are aligned into the sample banks and the tone tracker, and
-// every committed epoch is correlated by the engines as one block. Samples,
-// corrections, slot control and the state-port buses leave their source
-// through one register and enter each engine tile through one more, so all
-// engines see them in the same cycle.
+// The top level aligns three lanes into the sample banks and the tone
+// tracker, and the engines correlate every committed epoch as one block.
+// Samples, corrections, slot control and the state-port buses leave their
+// source through one register and enter each engine tile through one more,
+// so that all engines see them in the same cycle.
 module aldeburgh_corr #(
   parameter int ENGINES = 6
 ) (
@@ -39,7 +38,8 @@ module aldeburgh_corr #(
 
   input  logic        test_mode,
   input  logic        scan_en,
-  // Chains above the engines' are the top's own, stitched in layout
+  // Only the engines' chains are connected here. The upper scan inputs feed
+  // the top level's own chains, which are stitched in layout.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -1,9 +1,8 @@
-// Sample bank reader.
-// Every fourth sample request reads one word per band from the read set,
-// half A for samples 0 to 511 and half B for the rest. Each bank's output is
-// captured in its own flops beside the bank, and the band's sample is picked
-// from the captured words one cycle later, so a sample leaves here four
-// cycles after its request.
+// Reads the engine samples from the banks of the read set. Every fourth
+// sample request reads one word per band, from half A for samples 0 to 511
+// and from half B for the rest. Each bank's output is captured in flops
+// beside the bank, and the band's sample is picked from them one cycle
+// later, four cycles after its request.
 module bank_reader (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,10 +1,10 @@
-// Block and slot sequencer.
-// A block starts one cycle after a commit, or as a blank block 128 cycles
-// after a block was due when no commit came. Blocks are due every 12,288
-// cycles after the last one, so blank blocks keep the epoch cadence. It runs 11 slots of 1,088
-// cycles and a final 64-cycle window for the last saves, 12,032 cycles in all.
-// Every action below is decoded from the slot and phase counters, with fixed
-// offsets so that samples, corrections and slot control meet at the engines.
+// The sequencer starts a block one cycle after a commit, or as a blank block
+// 128 cycles after a block was due when no commit came. Blocks are due every
+// 12,288 cycles after the last one, so blank blocks keep the epoch cadence.
+// A block runs 11 slots of 1,088 cycles and a final 64-cycle window for the
+// last saves (12,032 cycles). Every action is decoded from the slot and phase
+// counters at fixed offsets, so that samples, corrections and slot control
+// meet at the engines.
 module block_seq (
   input  logic        clk,
   input  logic        rst_n,
@@ -168,8 +168,8 @@ module block_seq (
   end
 
   // Block number and time base
-  // The start decode is deep, so the count steps one cycle after it, well
-  // before the first stamp of the block is read.
+  // The block count steps one cycle after the start, because the start
+  // decode is deep. The first stamp of the block is read much later.
   logic block_advance;
 
   always_ff @(posedge clk) begin

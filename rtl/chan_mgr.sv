@@ -1,9 +1,8 @@
-// Channel manager.
-// After reset it clears both words of every used channel-state entry. It
-// then takes increment records into word 1, runs the state port of each
-// tile through every slot window, collects each tile's dump records into
-// its queue and sends them out on dump_axis. The window counter below times
-// every port and collector in step with the block sequencer.
+// The channel manager clears both words of every used channel-state entry
+// after reset. It then takes increment records into word 1, runs the state
+// port of each tile through every slot window, and collects each tile's dump
+// records into its queue for dump_axis. The window counter times every port
+// and collector in step with the block sequencer.
 module chan_mgr (
   input  logic          clk,
   input  logic          rst_n,
@@ -124,7 +123,7 @@ module chan_mgr (
     .drop             (incr_drop)
   );
 
-  // State ports, one per tile: memory 2t holds word 0 and 2t+1 word 1
+  // State ports, one per tile. Memory 2t holds word 0 and 2t+1 word 1.
   logic [63:0] port_beat [TILES];
 
   for (genvar port = 0; port < TILES; port++) begin : g_port

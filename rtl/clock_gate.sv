@@ -1,4 +1,4 @@
-// Integrated clock gate, transparent while test_mode or scan_en is high
+// Integrated clock gate, open while test_enable is high
 module clock_gate (
   input  logic clk,
   input  logic enable,

@@ -1,8 +1,8 @@
-// Configuration copy from the ring registers into the core shadows.
-// The ring side loads its holding register as it raises request and leaves it
-// alone until acknowledge has come back, so the core always takes a whole
+// Copies the configuration from the ring registers into the core shadows.
+// The ring side loads its holding register as it raises request and leaves
+// it alone until acknowledge has come back, so the core always takes a whole
 // copy. The core takes it at once while not aligned, otherwise on a commit.
-// The core also sends back whether its shadows are valid, so that after a core
+// The core also reports whether its shadows are valid, so that after a core
 // reset the ring sends a copy without waiting for a write.
 module config_crossing #(
   parameter int WIDTH = 145

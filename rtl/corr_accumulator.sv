@@ -1,6 +1,5 @@
-// Wipe-off and early, prompt and late sums of one engine
-//
-// A sample enters with its carrier index and its three chips, and passes
+// Carrier wipe-off and the early, prompt and late sums of one engine. A
+// sample enters with its carrier index and its three chips, and passes
 // through the table, the four products and the wipe-off sums before it lands
 // in the six 24-bit accumulators four cycles later. The sums sit in one
 // vector laid out as in word 0 (acc_ie in the low bits), so that loads and
@@ -20,7 +19,7 @@ module corr_accumulator (
   output logic [143:0] sums
 );
 
-  // table
+  // Carrier table
   logic signed [3:0] cos_now;
   logic signed [3:0] sin_now;
   logic signed [3:0] cos_value;
@@ -42,7 +41,7 @@ module corr_accumulator (
     chips_table  <= {late, prompt, early};
   end
 
-  // products
+  // Products
   logic signed [7:0]  in_phase;
   logic signed [7:0]  quadrature;
   logic signed [11:0] product_ic;
@@ -63,7 +62,7 @@ module corr_accumulator (
     chips_product <= chips_table;
   end
 
-  // wipe-off
+  // Wipe-off
   logic signed [11:0] mixed_i;
   logic signed [11:0] mixed_q;
   logic        [8:0]  wipe_i;
@@ -92,7 +91,7 @@ module corr_accumulator (
     end
   end
 
-  // accumulate
+  // Accumulators
   logic [143:0] sums_next;
 
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane

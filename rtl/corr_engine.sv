@@ -1,11 +1,10 @@
-// Correlator engine: one channel per slot over all 1,024 samples of the block
-//
-// We load both channel words before the slot and keep word 0 in the NCO,
-// accumulator and flag registers, which step once per sample. After the slot
-// these registers stay put, and the word 0 to save and the dump body are both
-// formed from them on the way to xfer_data, so the dump bookkeeping never
-// writes them back. A sample reaches its NCO step nine cycles after its input
-// flop and its accumulators four cycles later.
+// The engine correlates one channel per slot over all 1,024 samples of the
+// block. We load both channel words before the slot and keep word 0 in the
+// NCO, accumulator and flag registers, which step once per sample. After the
+// slot these registers stay put, and the word 0 to save and the dump body are
+// both formed from them on the way to xfer_data, so the dump bookkeeping
+// never writes them back. A sample reaches its NCO step nine cycles after its
+// input flop and its accumulators four cycles later.
 module corr_engine (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -29,8 +28,8 @@ module corr_engine (
   output logic        dump_due
 );
 
-  // Scan is stitched after placement, and the engine has no clock gate, so
-  // the test ports have no function in the RTL.
+  // The test ports have no load in the RTL, because scan is stitched after
+  // placement and the engine has no clock gate.
   /* verilator lint_off UNUSEDSIGNAL */
   logic test_unused;
   assign test_unused = test_mode ^ scan_en ^ scan_in;
@@ -38,7 +37,7 @@ module corr_engine (
 
   assign scan_out = 1'b0;
 
-  // input flops
+  // Input flops
   logic        samp_valid_q;
   logic [47:0] samp_data_q;
   logic        slot_start_q;
@@ -79,7 +78,7 @@ module corr_engine (
     xfer_sel_q  <= xfer_sel;
   end
 
-  // word 1
+  // Word 1 settings
   logic         enable;
   logic [161:8] settings;
   logic         settings_load;
@@ -128,14 +127,14 @@ module corr_engine (
   assign code_length = settings[156:144];
   assign dump_period = settings[161:157];
 
-  // word 0 load strobes
+  // Word 0 load strobes
   logic [3:0] state_load;
 
   for (genvar beat = 0; beat < 4; beat++) begin : g_state_load
     assign state_load[beat] = ld_valid_q & (ld_beat_q == 3'(beat));
   end
 
-  // slot control
+  // Slot control
   logic        active;
   logic        start;
   logic        running;
@@ -156,8 +155,8 @@ module corr_engine (
   end
 
   // Samples and group starts wait in an eight-stage line after the input
-  // flops. A word 1 may arrive in the cycle before slot_start, and the group 0
-  // correction for its carr_incr still needs eight cycles of multiply.
+  // flops, because a word 1 may arrive in the cycle before slot_start and the
+  // group 0 correction for its carr_incr still needs eight cycles of multiply.
   localparam int WAIT = 8;
 
   logic [15:0] sample_wait [WAIT];
@@ -196,7 +195,7 @@ module corr_engine (
     end
   end
 
-  // correction
+  // Group correction
   logic [31:0] correction;
   logic        correction_replay;
 
@@ -254,7 +253,7 @@ module corr_engine (
     .late            (late)
   );
 
-  // accumulators
+  // Accumulators
   logic [143:0] sums;
 
   corr_accumulator u_accumulator (
@@ -272,7 +271,7 @@ module corr_engine (
     .sums        (sums)
   );
 
-  // flags
+  // Flags
   logic [4:0] dump_count;
   logic [6:0] seq;
   logic       blank_seen;
@@ -297,7 +296,7 @@ module corr_engine (
     end
   end
 
-  // end state
+  // End state
   logic         dump;
   logic [4:0]   count_saved;
   logic [255:0] word_saved;
@@ -324,8 +323,8 @@ module corr_engine (
   assign word_selected = xfer_sel_q[2] ? word_body : word_saved;
   assign beat_selected = word_selected[64 * xfer_sel_q[1:0] +: 64];
 
-  // The saved sums are cleared after the beat select, where a dump needs 64
-  // gates rather than 144.
+  // Clear the saved sums after the beat select, where a dump needs 64 gates
+  // rather than 144.
   always_comb begin
     case (xfer_sel_q[1:0])
       2'd0:    sums_in_beat = '0;

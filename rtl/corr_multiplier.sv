@@ -1,11 +1,9 @@
-// Group correction: carrier phase step for a timing error, (e * carr_incr) >>> 16
-//
-// A radix-4 Booth multiply, least significant digit first, takes eight cycles
-// after a restart. Each step adds one digit's multiple of carr_incr and shifts
-// right by two, so the 16 bits below the result fall out on the way and only a
-// 33-bit partial product is kept. The last step writes the result to product,
-// and take moves it to correction. A replay reruns the last error for a new
-// carr_incr. A new error cuts a replay short unless a group has started since,
+// Forms the group correction (e * carr_incr) >>> 16 for a timing error e in
+// a radix-4 Booth multiply of eight cycles, least significant digit first.
+// Each step adds one digit's multiple of carr_incr and shifts right by two,
+// so the 16 bits below the result fall out on the way and only a 33-bit
+// partial product is kept. A replay reruns the last error for a new
+// carr_incr, and a new error cuts it short unless a group has started since,
 // in which case the replay is that group's correction and the error waits.
 module corr_multiplier (
   input  logic        clk,
@@ -30,7 +28,7 @@ module corr_multiplier (
   logic signed [32:0] partial;
   logic        [31:0] product;
 
-  // booth digit
+  // Booth digit
   logic [2:0]  digit_bits;
   logic        negative;
   logic        single;
@@ -107,7 +105,8 @@ module corr_multiplier (
       partial <= 33'(sum >>> 2);
   end
 
-  // The next error may restart the multiply before this group's take.
+  // The result has its own register, because the next error may restart the
+  // multiply before this group's take.
   always_ff @(posedge clk) begin
     if (!restart && count == 4'd7)
       product <= 32'(sum >>> 2);

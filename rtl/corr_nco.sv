@@ -1,11 +1,9 @@
-// Carrier and code NCOs, code generator and chip window of one engine
-//
-// Both NCOs advance once per step. To keep the chip carry off the long paths,
+// Carrier and code NCOs, code generator and chip window of one engine. Both
+// NCOs advance once per step. To keep the chip carry off the long paths,
 // code_sum holds the next code_frac + code_incr one cycle ahead, and gen_out
 // and at_last hold the generator's next chip and its wrap test. While no step
 // runs they are recomputed from the current state every cycle, so a load or
-// a channel start needs one idle cycle before the first step. The corrected
-// phase and the early, prompt and late chips leave through registers.
+// a channel start needs one idle cycle before the first step.
 module corr_nco (
   input  logic        clk,
   input  logic [1:0]  load_strobe,
@@ -38,7 +36,7 @@ module corr_nco (
   logic        gen_out;
   logic        at_last;
 
-  // generator step
+  // Generator step
   logic        feedback1;
   logic        feedback2;
   logic [12:0] g1_stepped;
@@ -72,7 +70,7 @@ module corr_nco (
 
   assign chip_step = step & code_sum[24];
 
-  // state
+  // NCO and generator state
   always_ff @(posedge clk) begin
     if (load_strobe[0] | load_strobe[1]) begin
       if (load_strobe[0]) begin
@@ -105,14 +103,14 @@ module corr_nco (
     end
   end
 
-  // lookahead
+  // Lookahead
   always_ff @(posedge clk) begin
     code_sum <= {1'b0, step ? code_sum[23:0] : code_frac} + {1'b0, code_incr};
     gen_out  <= chip_step ? out_stepped : out_now;
     at_last  <= chip_step ? at_last_stepped : at_last_now;
   end
 
-  // outputs
+  // Outputs
   always_ff @(posedge clk) begin
     phase_corrected <= carr_phase - correction;
     prompt          <= win[1];

@@ -1,4 +1,4 @@
-// Dump collector for one queue and the three engines of its tile.
+// Collects the dump records of the three engines of a tile into one queue.
 // The tile's state port passes each engine's dump beats in its turn, body
 // beat 3 and then beats 0 to 3, nine cycles apart, so records come in engine
 // order. Body beat 3 gives the header its sequence number and blank flag. A

@@ -14,8 +14,8 @@ module gray_pointer #(
 
   assign binary_next = binary + WIDTH'(1);
 
-  // The Gray copy comes straight from its own flops. The synchronizer in the
-  // other domain then sees at most one bit change per increment.
+  // The Gray copy is registered in its own flops, because the synchronizer in
+  // the other domain must see at most one bit change per increment.
   always_ff @(posedge clk) begin
     if (clear) begin
       binary <= '0;

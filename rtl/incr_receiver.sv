@@ -1,9 +1,8 @@
-// Increment record receiver.
-// Four beats with tlast on the last one form a word 1, which is held until
-// the state port of its channel's tile writes it. Any other length, or a
-// channel of 66 or more, is dropped and counted once. While a record waits,
-// and until the memories are cleared and the configuration has arrived,
-// tready is low.
+// Receives the increment records. Four beats with tlast on the last one form
+// a word 1, which is held until the state port of its channel's tile writes
+// it. Any other length, or a channel of 66 or more, is dropped and counted
+// once. The tready output is low while a record waits, and until the
+// memories are cleared and the configuration has arrived.
 module incr_receiver (
   input  logic         clk,
   input  logic         rst_n,

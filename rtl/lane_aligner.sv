@@ -56,7 +56,8 @@ module lane_aligner (
     assign marker[lane] = head_data[17*lane+16];
   end
 
-  // A lane with a pop in flight still shows the old head for one cycle.
+  // Lanes with a pop in flight are left out, because they still show the old
+  // head for one cycle.
   assign idle_lane = head_valid & ~lane_pop;
   assign holding = idle_lane & marker;
   assign plain = idle_lane & ~marker;

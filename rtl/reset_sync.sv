@@ -1,4 +1,4 @@
-// Reset synchronizer: assertion and release both follow the clock
+// Reset synchronizer with synchronous assertion and release
 module reset_sync (
   input  logic clk,
   input  logic test_mode,
@@ -9,8 +9,8 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  // Assertion is synchronized too, so handshake outputs only fall at a clock
-  // edge; the clock must run while the port is low.
+  // Assertion is synchronized too, so that handshake outputs fall only at a
+  // clock edge. The clock must run while the port is low.
   always_ff @(posedge clk) begin
     stage1 <= rst_in_n;
     stage2 <= stage1;

@@ -1,8 +1,8 @@
-// Ring frame decode and pass-through stage.
-// Every valid byte goes out one cycle later. We count the bytes of a frame
-// from ring reset, and a frame with hop 0 reads or writes the register named
-// by its address byte. A read takes both bytes of the register on the data-low
-// byte, so a status value cannot change between the two halves.
+// Decodes ring frames and passes every valid byte on one cycle later. We
+// count the bytes of a frame from ring reset, and a frame with hop 0 reads or
+// writes the register named by its address byte. A read takes both bytes of
+// the register on the data-low byte, so a status value cannot change between
+// the two halves.
 module ring_frame (
   input  logic        clk,
   input  logic        rst_n,

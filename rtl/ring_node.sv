@@ -1,9 +1,8 @@
-// Register ring node.
-// Bytes pass from ring_in to ring_out through one register stage, and a frame
-// addressed to this node reads or writes a register on its way through. Every
-// configuration write, ring reset and core reset sends a full copy of the
-// configuration to the core shadows. The core counts its status events and
-// sends a snapshot of status and counters to the ring side continuously.
+// Register ring node. Bytes pass from ring_in to ring_out through one
+// register stage, and a frame addressed to this node reads or writes a
+// register on its way through. Every configuration write, ring reset and core
+// reset sends a full copy of the configuration to the core shadows, and the
+// core sends a snapshot of its status and counters back without pause.
 module ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,

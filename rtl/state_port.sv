@@ -1,11 +1,11 @@
-// Channel-state port for one tile of three engines and its two memories.
-// In each slot window every engine's dump body goes to the dump collector
-// and its word 0 into the save chain, which is written to the word-0 memory.
-// The next cycle reads both words of the engine's next channel into the load
-// register, which sends them as eight beats while the later engines still
-// dump and save. Engine j takes its turn nine cycles after engine j-1, and
-// every step is decoded from the common window counter. Word-1 writes use
-// any cycle of the word-1 memory that the loads leave free.
+// Channel-state port of one tile of three engines and its two memories. In
+// each slot window every engine's dump body goes to the dump collector and
+// its word 0 through the save chain to the word-0 memory, and the next cycle
+// reads both words of its next channel into the load register, which sends
+// them as eight beats while the later engines still dump and save. Engine j
+// takes its turn nine cycles after engine j-1, and every step is decoded from
+// the common window counter. Word-1 writes use any cycle of the word-1
+// memory that the loads leave free.
 module state_port (
   input  logic         clk,
   input  logic         rst_n,
@@ -97,8 +97,8 @@ module state_port (
   assign beat_turn   = turn_at(window - 6'(BEATS_AT));
 
   // Transfer select, common to the tile. Steps 0 to 4 read the dump body
-  // starting with beat 3, so the collector has the sequence number and
-  // blank flag for the header; steps 5 to 8 read word 0 for the save.
+  // from beat 3 on, so that the collector has the sequence number and blank
+  // flag for the header. Steps 5 to 8 read word 0 for the save.
   logic       selecting;
   logic [2:0] next_sel;
 
@@ -139,9 +139,9 @@ module state_port (
                | ({64{take_2}} & xfer_data_2);
   end
 
-  // Save chain: xfer_beat, then chain[2], chain[1], chain[0]. It shifts
-  // every cycle, and the write takes it when the fourth save beat is in
-  // xfer_beat.
+  // Save chain from xfer_beat through chain[2] and chain[1] to chain[0]. It
+  // shifts every cycle, and the write takes it when the fourth save beat is
+  // in xfer_beat.
   logic [63:0] chain [3];
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Status snapshot from the core to the ring side, repeated without pause.
+// Copies a status snapshot from the core to the ring side, without pause.
 // The core loads its holding register as it raises request, only once the
 // previous acknowledge has fallen, and keeps it still until acknowledge rises.
 // The ring side captures the snapshot on the synchronized request.

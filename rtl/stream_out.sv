@@ -1,5 +1,4 @@
-// Dump stream output.
-// Whole records are read from the two queues, alternating when both hold
+// Sends whole records from the two dump queues, alternating when both hold
 // one. A read is issued only when the three-entry output buffer will have
 // room for it, counting the read still in flight, so the stream runs at one
 // beat a cycle while tready is high. The buffer takes the queue outputs
@@ -84,7 +83,7 @@ module stream_out (
   assign record_start[1] = issue && !in_record && choice;
 
   // Queue reads. The read enables are the only path from this logic into
-  // the macros; the addresses come straight from the pointers.
+  // the macros, and the addresses come straight from the pointers.
   logic [6:0] read_pointer [2];
 
   assign queue_ren[0]  = issue && !source;
@@ -113,11 +112,11 @@ module stream_out (
     last_stage   <= beat == 3'(RECORD_BEATS - 1);
   end
 
-  // Output buffer. It sits beside the queues and is their capture register.
-  // Each entry's next value is formed for both outcomes of the port's
-  // handshake, and tready only picks between them at the flop. That keeps
-  // the input budget for one AND and the select tree, since tready reaches
-  // all 195 entry bits.
+  // Output buffer, placed beside the queues as their capture register. Each
+  // entry's next value is formed for both outcomes of the port's handshake,
+  // and tready only picks between them at the flop. This leaves the input
+  // budget for one AND and the select tree, because tready reaches all 195
+  // entry bits.
   logic [64:0] entry [ENTRIES];
   logic [64:0] from_queue;
   logic        push;

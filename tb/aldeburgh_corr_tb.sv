@@ -635,7 +635,7 @@ module aldeburgh_corr_tb;
     return int'(ring_register[address]);
   endfunction
 
-  // Expected output byte for an accepted input byte; advances the frame
+  // Expected output byte for an accepted input byte, advancing the frame
   function automatic void ring_accept(bit [7:0] value);
     int known;
     ring_expect_known = 1;
@@ -1040,7 +1040,7 @@ module aldeburgh_corr_tb;
   // channel's newest word, so they change nothing. A record held by the fence
   // lets the stream go on at cycle 52 of its slot, and one that is not held
   // after record_gap cycles. The slot and block come from the records that the
-  // window sends: those of slot s - 1 arrive after cycle 0 of slot s, and slot
+  // window sends. Those of slot s - 1 arrive after cycle 0 of slot s, and slot
   // 0 follows the records of slot 10. The dump stream must be ready.
   task automatic find_slot_frame(int probe_channel);
     bit [255:0] word;
@@ -1120,10 +1120,10 @@ module aldeburgh_corr_tb;
     end
   endtask
 
-  // Run workload: every channel on over many blocks, records rewritten all
-  // the time, light back-pressure on the dump stream. Block k holds samples
-  // 1024k to 1024k + 1023 of epoch k, so its records must leave after the
-  // lanes have sent that epoch and within one more epoch of it.
+  // Every channel on over many blocks, with records rewritten all the time
+  // and light back-pressure on the dump stream. Block k holds samples 1024k
+  // to 1024k + 1023 of epoch k, so its records must leave after the lanes
+  // have sent that epoch and within one more epoch of it.
   task automatic test_workload();
     int blocks;
     int latency;
@@ -1347,11 +1347,11 @@ module aldeburgh_corr_tb;
     check_drops();
   endtask
 
-  // Run core_reset: a core reset as a dump header is taken, then one in the
-  // middle of each tile engine's part of the state window. Both tiles run one
-  // schedule, so engines j and j + 3 are cut together. After the second reset
-  // the first and last channel of each tile are left unwritten, and the clear
-  // must have disabled them.
+  // A core reset as a dump header is taken, then one in the middle of each
+  // tile engine's part of the state window. Both tiles run one schedule, so
+  // engines j and j + 3 are cut together. After the second reset the first
+  // and last channel of each tile are left unwritten, and the clear must have
+  // disabled them.
   task automatic test_core_reset();
     int offset;
     int slot;
@@ -1709,11 +1709,11 @@ module aldeburgh_corr_tb;
     check_drops();
   endtask
 
-  // Run load_race: word-1 records whose last beat lands around the fence and
-  // around each engine's load read, in both tiles. A record for channel c
-  // accepted before cycle 24 of slot c mod 11 reaches that load, and a later
-  // one the next block's. Records accepted in cycles 24 to 49 are held until
-  // cycle 52, others go on after record_gap cycles.
+  // Word-1 records whose last beat lands around the fence and around each
+  // engine's load read, in both tiles. A record for channel c accepted before
+  // cycle 24 of slot c mod 11 reaches that load, and a later one the next
+  // block's. Records accepted in cycles 24 to 49 are held until cycle 52, and
+  // the others go on after record_gap cycles.
   task automatic test_load_race();
     int rounds;
     int index;
@@ -1873,7 +1873,7 @@ module aldeburgh_corr_tb;
     check_drops();
   endtask
 
-  // Runs of the design file and the cases they cover
+  // Tests and what each covers
   //   workload     66 channels in every block over twelve blocks, stamps against
   //                the time the lanes sent each epoch, correction latency and
   //                exit spread (the FIGURE lines), the block-end assertion in

@@ -60,8 +60,8 @@ package corr_model_pkg;
     return value;
   endfunction
 
-  // {Q, I} of one generated sample: a tone on the band's tone frequency with
-  // a per-group phase offset shared by all bands, plus noise.
+  // {Q, I} of one generated sample, a tone on the band's tone frequency with
+  // a per-group phase offset shared by all bands, plus noise
   function automatic bit [15:0] generated_sample(bit [31:0] stream, int band, int epoch, int n,
                                                  bit [31:0] tone_incr);
     bit [31:0] noise;
@@ -345,7 +345,7 @@ package corr_model_pkg;
     return result;
   endfunction
 
-  // Lane samples: case data first, generated data after it
+  // Lane samples, case data first and generated data after it
   class sample_source;
     bit [15:0] case_sample [3][$];
     int case_epochs;

@@ -87,8 +87,8 @@ package corr_scoreboard_pkg;
       start_generation();
     endfunction
 
-    // Core reset: every channel cleared, time base restarted, shadows loaded
-    // with the ring's newest settings.
+    // A core reset clears every channel, restarts the time base and loads the
+    // shadows with the ring's newest settings.
     function void start_generation();
       for (int c = 0; c < CHANNELS; c++) begin
         history[c] = new();
@@ -329,7 +329,7 @@ package corr_scoreboard_pkg;
         end
       end
 
-      // A block that matches no expected source: look wider for a diagnosis
+      // Look wider for a diagnosis when a block matches no expected source
       if (!found) begin
         newest = first_complete_epoch[block];
         for (int j = newest + 1; j >= newest - 6 && !found; j--) begin

@@ -1,4 +1,4 @@
-// One band PHY: recovered clock and lane words
+// Model of one band's PHY, with its recovered clock and lane words
 `timescale 1ns/1ps
 
 module lane_source #(
@@ -23,7 +23,7 @@ module lane_source #(
   // sample, as a PHY that holds a sample back.
   int gaps = 0;
 
-  // tick counts rising edges; sample 0 of epoch 0 goes out on tick start
+  // Rising edges so far. Sample 0 of epoch 0 goes out on tick start.
   longint tick = 0;
   longint start = 64'sh7fff_ffff_ffff;
   int marker_epoch = -1000000;
