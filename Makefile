@@ -123,6 +123,7 @@ eco-top: route-top
 	$(MAKE) $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_0_eco_clock ECO_PASS=clock
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_func ECO_PASS=func
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_2_eco_shift ECO_PASS=shift
 	$(TOP) FLOW_VARIANT=eco do-6_report

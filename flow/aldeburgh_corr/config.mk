@@ -78,10 +78,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(STEPS)/grt_repair.tcl
 # split, since the typical corner reads a few ps more at sign-off.
 export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW = 45
-# A top clock sink later than 345 ps at the slow corner on the routed
-# extraction gets an earlier driver, 5 ps inside the 350 ps insertion limit
-# of the specification.
+# A core_clk sink later than 345 ps at the slow corner on the routed
+# extraction gets an earlier driver, 5 ps inside the 350 ps insertion limit.
+# An engine's clock pin counts with its own tree's latency past the pin,
+# earliest and latest (run top-16, own clock report on the base route). The
+# far memories are taken to within 10 ps under the top's register median.
 export ECO_LATE_CLOCK = 345
+export ECO_ENGINE_TREE = slow {88 110} fast {61 78}
+export ECO_BRANCH_WINDOW = 10
 
 # Setup margin for the threshold-voltage swaps after the ECO route, on the
 # flow's extraction. Flat timing reads an input port path about 18 ps worse

@@ -4,13 +4,19 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# One session cannot hold both modes. The functional pass writes 7_1_func,
-# and the shift pass repairs hold in scan shift from there, routes and writes
-# 6_1_fill of the ECO variant.
+# One session cannot hold both modes. The clock pass corrects the latest
+# and earliest clock sinks and writes 7_0_clock, the functional pass repairs
+# from there and writes 7_1_func, and the shift pass repairs hold in scan
+# shift from there, routes and writes 6_1_fill of the ECO variant. The clock
+# pass has a session of its own because its estimates would leave the
+# functional repairs in a mixed parasitics state (EST-0104).
 set pass $::env(ECO_PASS)
 set base [file join [file dirname $::env(RESULTS_DIR)] base]
-if {$pass eq "func"} {
+if {$pass eq "clock"} {
   read_db $base/6_final.odb
+  read_sdc $base/6_final.sdc
+} elseif {$pass eq "func"} {
+  read_db $::env(RESULTS_DIR)/7_0_clock.odb
   read_sdc $base/6_final.sdc
 } else {
   read_db $::env(RESULTS_DIR)/7_1_func.odb
@@ -36,6 +42,42 @@ proc report_state {label} {
 }
 
 report_state "$pass before"
+
+if {$pass eq "clock"} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  source [file join [file dirname [info script]] eco_clock.tcl]
+
+  # Only the new buffers are legalized, a site clear on either side.
+  set unchanged {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend changed [$inst getName]
+    }
+  }
+  if {[llength $changed] > 0} {
+    set_placement_padding -instances [get_cells $changed] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental
+  write_db $::env(RESULTS_DIR)/7_0_clock.odb
+  exit
+}
 
 # Nets and masters before the edits
 set block [ord::get_db_block]
@@ -64,150 +106,6 @@ foreach inst [$block getInsts] {
 # Repairs
 remove_fillers
 global_route -start_incremental
-
-# Late clock sinks
-# A top-level clock sink later than ECO_LATE_CLOCK ps at the slow corner, on
-# the routed base's extraction, gets an earlier driver: its branch buffer,
-# which also drives other loads, is split, and a copy of it on the same input
-# net, placed halfway to the sink's own buffer, drives that buffer alone. The
-# estimated change of arrival (placement parasitics before and after the
-# edit) is added to the extracted arrival, and the split stays only if it
-# brings the sink under the limit at the slow corner and leaves it no earlier
-# than the earliest top sink at both corners. The new nets are routed with
-# the rest by the shift pass.
-source [file join [file dirname [info script]] clock_arrival.tcl]
-proc top_sinks {} {
-  set sinks {}
-  foreach pin [all_registers -clock_pins] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend sinks $pin
-    }
-  }
-  foreach inst [get_cells -quiet -filter "ref_name =~ fake*" *] {
-    foreach pin [get_pins -of_objects $inst] {
-      if {[sta::is_clock $pin]} {
-        lappend sinks $pin
-      }
-    }
-  }
-  return $sinks
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-if {$pass eq "func" && [env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
-  set limit $::env(ECO_LATE_CLOCK)
-  update_arrivals
-  set earliest [dict create]
-  set late {}
-  foreach pin [top_sinks] {
-    foreach corner $::env(CORNERS) {
-      set time [clock_arrival $pin $corner]
-      if {$time eq ""} {
-        continue
-      }
-      if {![dict exists $earliest $corner] || $time < [dict get $earliest $corner]} {
-        dict set earliest $corner $time
-      }
-      if {$corner eq "slow" && $time > $limit} {
-        lappend late [list $pin $time]
-      }
-    }
-  }
-  utl::info FLW 976 [format "%d top clock sinks later than %.1f ps at the slow corner, earliest %s" [llength $late] \
-    $limit [join [lmap {corner time} $earliest { format "%.1f ps (%s)" $time $corner }] ", "]]
-
-  # Sink buffers of the late sinks and their branch buffers
-  set splits [dict create]
-  foreach entry $late {
-    lassign $entry pin time
-    set sink_buffer [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-    if {$sink_buffer eq "NULL" || ![string match BUF* [[$sink_buffer getMaster] getName]]} {
-      continue
-    }
-    set branch [driver_of [[$sink_buffer findITerm A] getNet]]
-    if {$branch eq "NULL" || ![string match BUF* [[$branch getMaster] getName]]} {
-      continue
-    }
-    dict lappend splits [$sink_buffer getName] $pin
-  }
-
-  if {[dict size $splits] > 0} {
-    proc arrivals {pins} {
-      set times [dict create]
-      update_arrivals
-      foreach pin $pins {
-        foreach corner $::env(CORNERS) {
-          dict set times [get_full_name $pin] $corner [clock_arrival $pin $corner]
-        }
-      }
-      return $times
-    }
-    set pins [concat {*}[dict values $splits]]
-    set extracted [arrivals $pins]
-    estimate_parasitics -placement
-    set estimated [arrivals $pins]
-
-    set index 0
-    set kept 0
-    dict for {buffer_name sink_pins} $splits {
-      set sink_names [lmap pin $sink_pins { get_full_name $pin }]
-      set sink_buffer [$block findInst $buffer_name]
-      set input [$sink_buffer findITerm A]
-      set old_net [$input getNet]
-      set branch [driver_of $old_net]
-      set feed [[$branch findITerm A] getNet]
-      lassign [$branch getLocation] bx by
-      lassign [$sink_buffer getLocation] sx sy
-      set copy [odb::dbInst_create $block [$branch getMaster] eco_branch_$index]
-      $copy setLocation [expr {($bx + $sx) / 2}] [expr {($by + $sy) / 2}]
-      $copy setPlacementStatus PLACED
-      set net [odb::dbNet_create $block eco_branch_net_$index]
-      $net setSigType CLOCK
-      [$copy findITerm A] connect $feed
-      [$copy findITerm Y] connect $net
-      $input connect $net
-      estimate_parasitics -placement
-      set after [arrivals $sink_pins]
-
-      set keep 1
-      set report {}
-      foreach name $sink_names {
-        foreach corner $::env(CORNERS) {
-          set predicted [expr {[dict get $extracted $name $corner] + [dict get $after $name $corner] -
-                               [dict get $estimated $name $corner]}]
-          lappend report [format "%s %.1f to %.1f ps" $corner [dict get $extracted $name $corner] $predicted]
-          if {$predicted < [dict get $earliest $corner] || ($corner eq "slow" && $predicted > $limit)} {
-            set keep 0
-          }
-        }
-      }
-      if {$keep} {
-        utl::info FLW 977 "[$branch getName] split for $buffer_name ($sink_names): [join $report {, }]"
-        incr kept
-      } else {
-        $input connect $old_net
-        odb::dbInst_destroy $copy
-        odb::dbNet_destroy $net
-        utl::info FLW 978 "[$branch getName] left for $buffer_name ($sink_names), since the split gives [join $report {, }]"
-      }
-      incr index
-    }
-    utl::info FLW 979 "$kept of [dict size $splits] branch buffers split for late sinks"
-
-    # Back to the extracted parasitics for the repairs below
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $base/6_final.spef
-    }
-  }
-}
 
 # Clock leaves
 # A few register leaves come out of routing near the clock slew limit with

@@ -335,14 +335,14 @@ proc free_spot {x y margin} {
   return [list $x $y]
 }
 
-proc register_median {corner} {
+proc register_median {corner clock} {
   set times {}
   update_arrivals
   foreach pin [all_registers -clock_pins] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    set time [clock_arrival $pin $corner]
+    set time [clock_arrival $pin $corner $clock]
     if {$time ne ""} {
       lappend times $time
     }
@@ -386,7 +386,7 @@ if {[info exists far_pins] && [llength $far_pins] > 0} {
     set end_y [expr {$end_y + $y / double([llength $far_pins])}]
   }
 
-  set median [register_median slow]
+  set median [register_median slow $port]
   set best ""
   set serial 0
   foreach stages {1 2 3 4 5 6} {
@@ -402,7 +402,7 @@ if {[info exists far_pins] && [llength $far_pins] > 0} {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net
-      set net [odb::dbNet_create $block memory_branch_${serial}_$stage]
+      set net [odb::dbNet_create $block memory_branch_net_${serial}_$stage]
       $net setSigType CLOCK
       [$inst findITerm Y] connect $net
       lappend created $inst
@@ -418,7 +418,7 @@ if {[info exists far_pins] && [llength $far_pins] > 0} {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net
-      set leaf [odb::dbNet_create $block memory_branch_${serial}_m$memory_index]
+      set leaf [odb::dbNet_create $block memory_branch_net_${serial}_m$memory_index]
       $leaf setSigType CLOCK
       [$inst findITerm Y] connect $leaf
       foreach pin $pins {
@@ -434,7 +434,7 @@ if {[info exists far_pins] && [llength $far_pins] > 0} {
     set late 0.0
     foreach entry $far_pins {
       lassign $entry inst_name pin_name
-      set time [clock_arrival [get_pins $inst_name/$pin_name] slow]
+      set time [clock_arrival [get_pins $inst_name/$pin_name] slow $port]
       set late [expr {max($late, $time)}]
     }
     utl::info FLW 949 [format "memory branch of %d stages: %.1f ps at the memory pins, register median %.1f ps" \
