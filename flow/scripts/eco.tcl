@@ -27,9 +27,11 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
-# One set of extraction rules serves both corners.
+# One set of extraction rules serves both corners. The functional and shift
+# passes read the extraction of the clock pass's route.
+set spef [expr {$pass eq "clock" ? "$base/6_final.spef" : "$::env(RESULTS_DIR)/7_0_clock.spef"}]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $base/6_final.spef
+  read_spef -corner $corner $spef
 }
 
 proc report_state {label} {
@@ -74,8 +76,26 @@ if {$pass eq "clock"} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+
+  # The new clock nets are routed and extracted here, so that the functional
+  # pass repairs hold on the clock arrivals that the final route will give.
+  # On top-16 a functional pass that saw the new clock nets without wires
+  # left 23 hold misses down to -16.2 ps after the final route. Every signal
+  # net is routed again from its global route, as in the shift pass.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
   global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_clock_route_drc.rpt -verbose 1
   write_db $::env(RESULTS_DIR)/7_0_clock.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/7_0_clock.spef
   exit
 }
 

@@ -3,8 +3,8 @@
 # the routed extraction, so the latest and earliest core_clk sinks are
 # corrected here, where the base route's extraction is read. Each edit is
 # judged by its estimated change of arrival (placement parasitics before and
-# after the edit) added to the extracted arrival. The new nets are routed
-# with the rest by the shift pass.
+# after the edit) added to the extracted arrival. The clock pass then routes
+# and extracts the block again (eco.tcl).
 source [file join [file dirname [info script]] clock_arrival.tcl]
 proc top_sinks {} {
   set sinks {}

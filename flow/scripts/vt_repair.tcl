@@ -95,10 +95,15 @@ proc worst {} {
 # launching register is swapped from SLVT to RVT, which launches it a few ps
 # later. Both flavours share one layout, so the routing stays as it is. A swap
 # is kept only if it raises the worst setup or hold slack over both corners.
+# Path objects do not survive a swap, so the launching registers are first
+# taken down by name.
 set swapped 0
+set registers {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20] {
-  set start [get_property $path startpoint]
-  set register [get_cells -of_objects $start]
+  lappend registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+}
+foreach name [lsort -unique $registers] {
+  set register [get_cells $name]
   set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
   if {$clock_pin eq ""} {
     continue
