@@ -7,11 +7,9 @@ engines (each a hardened ``corr_engine``) and the channel manager, with 20
 SRAM macros. These notes are for placing it on a chip. The port behaviour is
 in the interface specification, and the structure in the design plan.
 
-The figures come from the release build. Sign-off figures and flat timing
-are from run top-13b (run top-13's ECO database with the ECO's last step),
-and the clock report, which that step does not change, from run top-13.
-Run top-14, one ``make signoff`` from a clean checkout, reproduced them
-(see the run table). The SRAMs have only a typical-corner model in the kit,
+The figures come from the release build, run top-18b: the ECO database of
+run top-18 (one ``make signoff`` from a clean checkout) with the ECO's tap
+pass, signed off again with the project's own checks (see the run table). The SRAMs have only a typical-corner model in the kit,
 so figures that rest on their timing or power are estimates and are marked
 as such.
 
@@ -73,11 +71,11 @@ Clocks
 Each clock port drives its own tree inside the block. The table gives the
 insertion delay from the port to the latest register or SRAM clock pin, and
 the skew between the earliest and latest of them, over both levels with
-sign-off's parasitics (``scripts/clock_report.tcl``, run top-13). The mean
-arrival is sign-off's mean over the block's registers (run top-13b).
-``core_clk`` misses its 350 ps insertion limit at SS by 5.8 ps, and its
-80 ps skew limit by 4.1 ps, at the clock pins of the dump queue SRAM
-``u_chan_mgr.u_queue_0``.
+sign-off's parasitics (``scripts/clock_report.tcl``, run top-18b). The mean
+arrival is sign-off's mean over the block's registers (run top-18b).
+``core_clk`` misses its 350 ps insertion limit at SS by 20.4 ps, at the
+clock pins of the bank SRAM ``u_bank_l2_s0_a``, and its 80 ps skew limit at
+SS and TT.
 
 .. list-table::
    :header-rows: 1
@@ -91,38 +89,38 @@ arrival is sign-off's mean over the block's registers (run top-13b).
    * - ``core_clk``
      - 833 ps
      - 12,072
-     - 355.8 / 300.6 / 273.6
-     - 84.1 / 78.8 / 76.7
-     - 295.0 / 244.3 / 219.1
+     - 370.4 / 315.8 / 289.2
+     - 92.3 / 82.1 / 77.6
+     - 326.7 / 274.5 / 248.6
    * - ``lane0_rclk``
      - 10 ns
      - 296
-     - 97.8 / 77.2 / 67.4
-     - 9.3 / 8.8 / 9.1
+     - 97.9 / 77.1 / 67.4
+     - 9.2 / 8.8 / 9.0
      - 92.7 / 72.0 / 61.9
    * - ``lane1_rclk``
      - 10 ns
      - 296
-     - 104.6 / 81.3 / 70.2
-     - 8.1 / 8.0 / 8.2
-     - 100.0 / 77.0 / 65.8
+     - 103.8 / 80.6 / 69.5
+     - 7.5 / 7.4 / 7.6
+     - 99.7 / 76.8 / 65.6
    * - ``lane2_rclk``
      - 10 ns
      - 296
-     - 131.6 / 102.7 / 89.1
-     - 7.3 / 6.8 / 7.0
-     - 127.9 / 99.1 / 85.3
+     - 131.4 / 102.4 / 88.8
+     - 7.4 / 6.9 / 7.0
+     - 127.8 / 99.0 / 85.2
    * - ``ring_clk``
      - 20 ns
      - 438
-     - 193.6 / 152.3 / 132.1
-     - 24.9 / 22.8 / 22.2
-     - 183.1 / 141.6 / 120.8
+     - 192.0 / 150.9 / 130.8
+     - 23.9 / 21.8 / 21.2
+     - 182.2 / 140.8 / 120.1
 
 Every port budget below counts from the clock's mean arrival at the block's
 registers. The chip's tree should therefore reach each clock pin earlier than
 the chip flops that talk to the block, by the mean arrival of that clock (for
-``core_clk`` about 295 ps at SS). The Liberty views also give
+``core_clk`` about 327 ps at SS). The Liberty views also give
 the block's tree on each clock pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, for tree builders that read them. They are written
 with propagated clocks, so their arcs already hold the block's tree and the
@@ -298,11 +296,11 @@ Hand-off views
 Open items
 ----------
 
-* The placed cell count is 73,801 against the requirement's 53,000 or so,
-  with ``ENGINES`` at 6, the accepted value nearest that size.
 * Sign-off extracts one set of parasitics and uses it at all three corners,
   so the three SPEF views are the same file.
 * The SRAM timing and power rest on the kit's typical-only model, with the
   timing derated twice as much as the cells.
-* ``core_clk`` insertion at SS is 355.8 ps against 350 ps, and its skew
-  84.1 ps against 80 ps, at the dump queue SRAM (see Clocks).
+* ``core_clk`` insertion at SS is 370.4 ps against 350 ps, and its skew
+  92.3 ps at SS and 82.1 ps at TT against 80 ps, at the bank SRAM
+  ``u_bank_l2_s0_a`` (see Clocks).
+* Hold at FF is +0.7 ps at sign-off, with no margin left.

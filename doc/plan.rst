@@ -414,13 +414,51 @@ top-11 CTS, global-route parasitics):
      - SLVT root, one level and the leaves, 30 to 40 registers a leaf
        (run engine-9)
      - 88 to 106
+   * - Dump queue SRAMs
+     - their own chain of four BUFx24 from the trunk's end and a BUFx16f
+       beside each SRAM
+     - 291.9 at sign-off (run top-18b)
    * - Latest sink, both levels
      -
-     - 352.0 (343.7 at sign-off, run top-12)
+     - 370.4 at sign-off (run top-18b), against 350
+
+The final build (run top-18b) gives these spans at sign-off, with both
+levels linked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top sinks (ps)
+     - Engine pins (ps)
+     - Engine trees past the pin (ps)
+     - Insertion and skew (ps)
+   * - SS
+     - 278.1 to 370.4
+     - 244.3 to 252.1
+     - 87.7 to 109.2
+     - 370.4 and 92.3
+   * - TT
+     - 233.8 to 315.8
+     - 211.2 to 215.4
+     - 70.0 to 88.2
+     - 315.8 and 82.1
+   * - FF
+     - 211.6 to 289.2
+     - 194.3 to 199.4
+     - 60.8 to 77.4
+     - 289.2 and 77.6
+
+The dump queue SRAMs now sit in the middle of the sinks. The ECO's clock
+pass takes in the late registers but loads the branch above them, which
+makes the L2 bank SRAMs the latest sinks, so the budget is still missed
+(the clock closure record in runs/ gives the detail).
 
 A trunk at twice the width would have half the resistance, but where its
 wires met a via or a plain wire the union was no rectangle, which the kit
-forbids on M4 to M7, so the trunk keeps the plain width (run top-12). The
+forbids on M2 to M7, so the trunk keeps the plain width (run top-12). The
+kit's width table has no width between the minimum and five times it on
+any of those layers. The
 engine's own tree was 91 to 110 ps with LVT buffers (run engine-8). Only
 the ring pins must sit on the north edge, and the ring node's core-side
 registers cross by bounded handshakes, so the ring pins are placed at the
@@ -568,3 +606,14 @@ The die area is the figure that joins the limits as ``die_area_um2``, and
 the floorplan check in CI holds the outline. Coverage stands at the
 requirement from then on and runs in CI. A later RTL change needs a reason
 from a report, a review or a failing test, cited in its commit.
+
+Planned size
+~~~~~~~~~~~~
+
+The requirement's 53,000 placed cells was an estimate. With ``ENGINES`` at
+6, the accepted value nearest it, the block places 73,801 cells before clock
+trees and hold buffers (6 x 7,161 in the engines and 30,835 at the top, runs
+top-12 to top-14), so the planned size is corrected to about 73,800 placed
+cells. The reason is given unit by unit in the cell-count record
+(``runs/cell-count.rst``).
+Nothing was added or cut to move the count.

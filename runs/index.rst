@@ -329,6 +329,50 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 30,835 placed
      - 53.0%
      - :doc:`release-run`
+   * - top-16
+     - aldeburgh_corr
+     - taps at the floorplan and the dump queues' own branch (A) through the base route, then trials of the ECO's clock pass (C); not signed off
+     - +18.3 (base route, flow)
+     - not read
+     - -1.6 (FF, base route, flow)
+     - none
+     - not run
+     - 30,835 placed
+     - 53.0%
+     - :doc:`clock-closure`
+   * - top-17
+     - aldeburgh_corr
+     - ``make signoff`` in one call (commit e90be48); stopped at the tree stage by a file left out of the commit
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 30,835 placed
+     - 53.0%
+     - :doc:`clock-closure`
+   * - top-18
+     - aldeburgh_corr
+     - ``make signoff`` in one call from a clean clone of 66fbf4b, brought to 744fcea before its ECO; sign-off failed the taps only
+     - see the record
+     - 0
+     - see the record
+     - none
+     - 0
+     - 30,835 placed
+     - 53.0%
+     - :doc:`clock-closure`
+   * - top-18b
+     - aldeburgh_corr
+     - top-18's ECO database with the restored tap pass (commit 1b18af8), sign-off and own checks again
+     - +29.4
+     - 0
+     - +0.7 (FF, both modes)
+     - none
+     - 0
+     - 30,835 placed
+     - 53.0%
+     - :doc:`clock-closure`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the engine
 outlines (eight up to top-10, six from top-11) over the core, as the plan
