@@ -176,8 +176,9 @@ of which the flow or sign-off reads for its figures.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section, on top of commit 1b18af8,
-whose flow it leaves unchanged. Its figures are those of the table above,
+Release 1.1 is commit a5a4b02. It differs from commit 1b18af8, the flow of
+run top-18b, only in README.md, doc/, runs/ and `signoff/pending`, none of
+which the flow or sign-off reads for its figures. Its figures are those of the table above,
 from runs top-18 and top-18b. Both levels give `SIGNOFF PASS`, and the
 project's own checks pass except the clock report, which fails the
 `core_clk` insertion and skew (see Open items). The release moves the
