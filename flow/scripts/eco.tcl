@@ -212,14 +212,17 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max
   incr index
 }
 
-# Only new and resized cells are legalized.
+# Only new and resized cells are legalized. Cells that were LOCKED, FIRM or
+# COVER before the edits, the floorplan's taps and endcaps among them, keep
+# that status. Run top-18 set the taps to PLACED here, and the legalization
+# moved them, so that sign-off found 211 cells on three n-wells without a tap.
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
-  } elseif {[$inst getPlacementStatus] ni {FIRM COVER}} {
+  } elseif {[$inst getPlacementStatus] ni {FIRM COVER LOCKED}} {
     $inst setPlacementStatus PLACED
   }
 }
