@@ -79,11 +79,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(STEPS)/grt_repair.tcl
 export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW = 45
 # A core_clk sink later than 345 ps at the slow corner on the routed
-# extraction gets an earlier driver, 5 ps inside the 350 ps insertion limit.
+# extraction gets an earlier driver, 5 ps inside the 350 ps insertion limit,
+# and no edit may take a sink at or under that limit over it.
 # An engine's clock pin counts with its own tree's latency past the pin,
 # earliest and latest (run top-16, own clock report on the base route). The
 # far memories are taken to within 10 ps under the top's register median.
 export ECO_LATE_CLOCK = 345
+export ECO_CLOCK_LIMIT = 350
 export ECO_ENGINE_TREE = slow {88 110} fast {61 78}
 export ECO_BRANCH_WINDOW = 10
 

@@ -39,7 +39,10 @@ proc arrivals {entries} {
   foreach entry $entries {
     lassign $entry pin clock
     foreach corner $::env(CORNERS) {
-      dict set times [get_full_name $pin] $clock $corner [clock_arrival $pin $corner $clock]
+      set time [clock_arrival $pin $corner $clock]
+      if {$time ne ""} {
+        dict set times [get_full_name $pin] $clock $corner $time
+      }
     }
   }
   return $times
@@ -157,19 +160,33 @@ if {[env_var_exists_and_non_empty MEMORY_BRANCH]} {
 }
 
 # Late sinks
-# A core_clk sink later than ECO_LATE_CLOCK ps at the slow corner gets an
-# earlier driver: its branch buffer, which also drives other loads, is split,
-# and a copy on the same input net, placed halfway to the sink's own buffer,
-# drives that buffer alone. An engine's clock pin counts as a sink with its
-# own tree's latency past the pin (ECO_ENGINE_TREE, earliest and latest at
-# each corner). The copy is fed from the branch buffer's input net or one
-# level further up, whichever makes the group's latest sink earliest at the
-# slow corner without taking any sink of the group before the earliest top
-# register at either corner. Where neither makes it earlier, the split is
-# undone.
+# A sink later than ECO_LATE_CLOCK ps at the slow corner gets an earlier
+# driver. An engine's clock pin counts as a sink with its own tree's latency
+# past the pin (ECO_ENGINE_TREE, earliest and latest at each corner). The
+# late sinks are grouped by the branch buffer that drives their sink buffer:
+# - A branch buffer that drives only the group's sink buffers, one of them,
+#   is a delay buffer in series, and it is taken out: the sink buffer moves
+#   onto the branch buffer's input net.
+# - A branch buffer that also drives other loads gets one copy on its own
+#   input net, placed halfway between it and the middle of the group's sink
+#   buffers, which then hang on the copy alone.
+# No edit is made on a trunk net (the port's net or a net that a trunk
+# buffer drives). On run top-18 a copy fed from the trunk net made every
+# register branch 20 to 37 ps later at sign-off.
+# Each edit is judged on every sink of the block, not only on those it moves:
+# its estimated change of arrival (placement parasitics before and after the
+# edit) is added to the extracted arrival. At the slow corner the edit stays
+# only if the group's latest sink gets earlier, the block's latest sink gets
+# no later, and no sink at or under the insertion limit (ECO_CLOCK_LIMIT)
+# ends over it; and no clock's earliest sink may get earlier at either
+# corner. A sink already over
+# the limit may get later under the block's latest, because two late groups
+# on one net each load the other's feed. On run top-18, where only the moved
+# sinks were judged, the other register branches ended 20 to 37 ps later
+# than before the pass.
 if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
   set limit $::env(ECO_LATE_CLOCK)
-  set engine_tree $::env(ECO_ENGINE_TREE)
+  set ceiling $::env(ECO_CLOCK_LIMIT)
   update_arrivals
   set sinks [top_sinks]
   foreach inst [get_cells -quiet -filter "ref_name == corr_engine" *] {
@@ -187,28 +204,27 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
     return [lindex [dict get $::env(ECO_ENGINE_TREE) $corner] [expr {$side eq "late" ? 1 : 0}]]
   }
 
-  set earliest [dict create]
+  # Every sink and clock, and the late ones
+  set entries {}
   set late {}
   foreach pin $sinks {
-    foreach corner $::env(CORNERS) {
-      dict for {clock time} [clock_arrivals $pin $corner] {
-        if {[far_memory [get_full_name $pin]]} {
-          continue
-        }
-        set early_time [expr {$time + [offset $pin $corner early]}]
-        if {![dict exists $earliest $clock $corner] || $early_time < [dict get $earliest $clock $corner]} {
-          dict set earliest $clock $corner $early_time
-        }
-        if {$corner eq "slow" && $time + [offset $pin $corner late] > $limit} {
-          lappend late [list $pin $clock]
-        }
+    dict for {clock time} [clock_arrivals $pin slow] {
+      lappend entries [list $pin $clock]
+      if {![far_memory [get_full_name $pin]] && $time + [offset $pin slow late] > $limit} {
+        lappend late [list $pin $clock]
       }
     }
   }
-  utl::info FLW 976 [format "%d clock sinks later than %.1f ps at the slow corner" [llength $late] $limit]
+  utl::info FLW 976 [format "%d of %d clock sinks later than %.1f ps at the slow corner" [llength $late] \
+    [llength $entries] $limit]
 
-  # Sink buffers of the late sinks and their branch buffers
-  set splits [dict create]
+  proc trunk_net {net} {
+    set driver [driver_of $net]
+    return [expr {$driver eq "NULL" || [string match clock_trunk_* [$driver getName]]}]
+  }
+
+  # Late sink buffers by branch buffer
+  set groups [dict create]
   foreach entry $late {
     lassign $entry pin clock
     set sink_buffer [driver_of [[sta::sta_to_db_pin $pin] getNet]]
@@ -219,95 +235,187 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
     if {$branch eq "NULL" || ![string match BUF* [[$branch getMaster] getName]]} {
       continue
     }
-    dict lappend splits [$sink_buffer getName] $entry
+    if {[trunk_net [[$branch findITerm A] getNet]]} {
+      utl::info FLW 983 "[$branch getName] left for [$sink_buffer getName], since it hangs on a trunk net"
+      continue
+    }
+    set name [$branch getName]
+    set group_entries [expr {[dict exists $groups $name entries] ? [dict get $groups $name entries] : {}}]
+    dict set groups $name buffers [$sink_buffer getName] 1
+    dict set groups $name entries [linsert $group_entries end $entry]
   }
 
-  if {[dict size $splits] > 0} {
-    set entries [concat {*}[dict values $splits]]
+  # Estimated arrivals of all sinks, turned into predictions
+  proc sink_times {extracted estimated after} {
+    set times [dict create]
+    dict for {name clocks} $after {
+      dict for {clock corners} $clocks {
+        dict for {corner time} $corners {
+          if {[dict exists $extracted $name $clock $corner] && [dict exists $estimated $name $clock $corner]} {
+            dict set times $name $clock $corner [expr {[dict get $extracted $name $clock $corner] + $time -
+                                                       [dict get $estimated $name $clock $corner]}]
+          }
+        }
+      }
+    }
+    return $times
+  }
+  proc earliest_of {times pins} {
+    set earliest [dict create]
+    dict for {name clocks} $times {
+      set pin [dict get $pins $name]
+      dict for {clock corners} $clocks {
+        dict for {corner time} $corners {
+          set time [expr {$time + [offset $pin $corner early]}]
+          if {![dict exists $earliest $clock $corner] || $time < [dict get $earliest $clock $corner]} {
+            dict set earliest $clock $corner $time
+          }
+        }
+      }
+    }
+    return $earliest
+  }
+
+  if {[dict size $groups] > 0} {
+    set pins [dict create]
+    foreach entry $entries {
+      dict set pins [get_full_name [lindex $entry 0]] [lindex $entry 0]
+    }
     set extracted [arrivals $entries]
     estimate_parasitics -placement
     set estimated [arrivals $entries]
+    set current $extracted
+    set current_earliest [earliest_of $current $pins]
 
     set index 0
     set kept 0
-    dict for {buffer_name sink_entries} $splits {
-      set sink_buffer [$block findInst $buffer_name]
-      set input [$sink_buffer findITerm A]
-      set old_net [$input getNet]
-      set branch [driver_of $old_net]
-      lassign [$branch getLocation] bx by
-      lassign [$sink_buffer getLocation] sx sy
-      set copy [odb::dbInst_create $block [$branch getMaster] eco_branch_$index]
-      $copy setLocation [expr {($bx + $sx) / 2}] [expr {($by + $sy) / 2}]
-      $copy setPlacementStatus PLACED
-      set net [odb::dbNet_create $block eco_branch_net_$index]
-      $net setSigType CLOCK
-      [$copy findITerm Y] connect $net
-      $input connect $net
+    dict for {branch_name group} $groups {
+      set branch [$block findInst $branch_name]
+      set feed [[$branch findITerm A] getNet]
+      set branch_net [[$branch findITerm Y] getNet]
+      set buffers [lmap name [dict keys [dict get $group buffers]] { $block findInst $name }]
+      set loads 0
+      foreach iterm [$branch_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr loads
+        }
+      }
 
-      # The copy is tried on the branch buffer's input net and one level
-      # further up, and the latest sink of the group decides.
-      set feeds [list [[$branch findITerm A] getNet]]
-      set upper [driver_of [lindex $feeds 0]]
-      if {$upper ne "NULL" && [string match BUF* [[$upper getMaster] getName]]} {
-        set input_term [$upper findITerm A]
-        if {$input_term ne "NULL" && [$input_term getNet] ne "NULL"} {
-          lappend feeds [$input_term getNet]
+      # The edit
+      if {$loads == [llength $buffers] && $loads == 1} {
+        set kind "taken out"
+        foreach buffer $buffers {
+          [$buffer findITerm A] connect $feed
         }
+        [$branch findITerm A] disconnect
+      } elseif {$loads == [llength $buffers]} {
+        utl::info FLW 978 "$branch_name left, since all its $loads loads are late"
+        continue
+      } else {
+        set kind "split"
+        set sum_x 0
+        set sum_y 0
+        foreach buffer $buffers {
+          lassign [$buffer getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        lassign [$branch getLocation] bx by
+        set count [llength $buffers]
+        set copy [odb::dbInst_create $block [$branch getMaster] eco_branch_$index]
+        $copy setLocation [expr {($bx + $sum_x / $count) / 2}] [expr {($by + $sum_y / $count) / 2}]
+        $copy setPlacementStatus PLACED
+        set net [odb::dbNet_create $block eco_branch_net_$index]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect $feed
+        [$copy findITerm Y] connect $net
+        foreach buffer $buffers {
+          [$buffer findITerm A] connect $net
+        }
+        incr index
       }
-      set before {}
-      foreach entry $sink_entries {
+
+      # The judgement, on every sink
+      estimate_parasitics -placement
+      set after [sink_times $extracted $estimated [arrivals $entries]]
+      set before_late -1e9
+      set after_late -1e9
+      foreach entry [dict get $group entries] {
         lassign $entry pin clock
-        foreach corner $::env(CORNERS) {
-          set time [expr {[dict get $extracted [get_full_name $pin] $clock $corner] + [offset $pin $corner late]}]
-          if {![dict exists $before $corner] || $time > [dict get $before $corner]} {
-            dict set before $corner $time
-          }
-        }
+        set name [get_full_name $pin]
+        set shift [offset $pin slow late]
+        set before_late [expr {max($before_late, [dict get $current $name $clock slow] + $shift)}]
+        set after_late [expr {max($after_late, [dict get $after $name $clock slow] + $shift)}]
       }
-      set best ""
-      foreach feed $feeds {
-        [$copy findITerm A] connect $feed
-        estimate_parasitics -placement
-        set after [arrivals $sink_entries]
-        set legal 1
-        set worst {}
-        foreach entry $sink_entries {
-          lassign $entry pin clock
-          set name [get_full_name $pin]
-          foreach corner $::env(CORNERS) {
-            set time [predicted $extracted $estimated $after $name $clock $corner]
-            set late_time [expr {$time + [offset $pin $corner late]}]
-            if {![dict exists $worst $corner] || $late_time > [dict get $worst $corner]} {
-              dict set worst $corner $late_time
-            }
-            if {$time + [offset $pin $corner early] < [dict get $earliest $clock $corner]} {
-              set legal 0
+      set later 0
+      set worst_other ""
+      set block_before -1e9
+      set block_after -1e9
+      dict for {name clocks} $after {
+        set pin [dict get $pins $name]
+        dict for {clock corners} $clocks {
+          if {![dict exists $corners slow] || ![dict exists $current $name $clock slow]} {
+            continue
+          }
+          set time [expr {[dict get $corners slow] + [offset $pin slow late]}]
+          set was [expr {[dict get $current $name $clock slow] + [offset $pin slow late]}]
+          set block_before [expr {max($block_before, $was)}]
+          set block_after [expr {max($block_after, $time)}]
+          if {$was <= $ceiling && $time > $ceiling} {
+            incr later
+            if {$worst_other eq "" || $time > [lindex $worst_other 1]} {
+              set worst_other [list $name $time]
             }
           }
         }
-        set report [join [lmap corner $::env(CORNERS) {
-          format "%s %.1f to %.1f ps" $corner [dict get $before $corner] [dict get $worst $corner] }] ", "]
-        utl::info FLW 982 "[$branch getName] split for $buffer_name from [$feed getName]: $report[expr {$legal ? "" : ", earlier than the earliest register"}]"
-        if {$legal && [dict get $worst slow] < [dict get $before slow] &&
-            ($best eq "" || [dict get $worst slow] < [lindex $best 1])} {
-          set best [list $feed [dict get $worst slow] $report]
+      }
+      set earlier {}
+      set after_earliest [earliest_of $after $pins]
+      dict for {clock corners} $after_earliest {
+        dict for {corner time} $corners {
+          if {[dict exists $current_earliest $clock $corner] && $time < [dict get $current_earliest $clock $corner] - 0.05} {
+            lappend earlier [format "%s %s %.1f ps (was %.1f)" $clock $corner $time \
+              [dict get $current_earliest $clock $corner]]
+          }
         }
       }
-      if {$best ne ""} {
-        lassign $best feed - report
-        [$copy findITerm A] connect $feed
-        utl::info FLW 977 "[$branch getName] split for $buffer_name ([llength $sink_entries] sinks) from [$feed getName]: $report"
+      set report [format "%s %s for %d sink buffers: group's latest %.1f to %.1f ps, block's latest %.1f to %.1f ps at the slow corner" \
+        $branch_name $kind [llength $buffers] $before_late $after_late $block_before $block_after]
+      if {$later > 0} {
+        append report [format ", %d sinks pushed past the limit (latest %s at %.1f ps)" $later {*}$worst_other]
+      }
+      if {[llength $earlier] > 0} {
+        append report ", earliest sink earlier: [join $earlier {, }]"
+      }
+      utl::info FLW 982 $report
+
+      if {$after_late < $before_late && $block_after <= $block_before + 0.05 && $later == 0 &&
+          [llength $earlier] == 0} {
+        set current $after
+        set current_earliest $after_earliest
+        if {$kind eq "taken out"} {
+          odb::dbInst_destroy $branch
+          odb::dbNet_destroy $branch_net
+        }
+        utl::info FLW 977 "$branch_name $kind"
         incr kept
       } else {
-        $input connect $old_net
-        odb::dbInst_destroy $copy
-        odb::dbNet_destroy $net
-        utl::info FLW 978 "[$branch getName] left for $buffer_name ([llength $sink_entries] sinks), since no split makes it earlier"
+        if {$kind eq "taken out"} {
+          [$branch findITerm A] connect $feed
+          foreach buffer $buffers {
+            [$buffer findITerm A] connect $branch_net
+          }
+        } else {
+          foreach buffer $buffers {
+            [$buffer findITerm A] connect $branch_net
+          }
+          odb::dbInst_destroy $copy
+          odb::dbNet_destroy $net
+        }
+        utl::info FLW 978 "$branch_name left as it was"
       }
-      incr index
     }
-    utl::info FLW 979 "$kept of [dict size $splits] branch buffers split for late sinks"
+    utl::info FLW 979 "$kept of [dict size $groups] branch buffers changed for late sinks"
     read_extraction
   }
 }
