@@ -177,8 +177,11 @@ signoff:
 	exit $$status
 
 # Result tables for a run record
+# The commit is read once, before the first table is written into runs/, so
+# that the later tables do not report the earlier ones as local changes.
 records:
 	$(if $(RUN),,$(error give the run's name, as in make records RUN=top-14))
+	commit=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import result_tables; print(result_tables.commit())') || exit 1; \
 	for table in gray sweep excerpts; do \
-	  python3 scripts/result_tables.py $$table --run $(RUN) --out runs || exit 1; \
+	  python3 scripts/result_tables.py $$table --run $(RUN) --commit "$$commit" --out runs || exit 1; \
 	done
