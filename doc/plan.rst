@@ -408,8 +408,9 @@ top-11 CTS, global-route parasitics):
        the register tree
      - as the register tree
    * - Engine pins
-     - the tree builder's macro branch from the trunk's end
-     - 200 to 238
+     - the tree builder's macro branch from the trunk's end; the ECO's
+       clock pass takes out one delay buffer and copies one branch buffer
+     - 218.1 to 225.2 at sign-off (run top-19)
    * - Engine's own tree
      - SLVT root, one level and the leaves, 30 to 40 registers a leaf
        (run engine-9)
@@ -417,12 +418,12 @@ top-11 CTS, global-route parasitics):
    * - Dump queue SRAMs
      - their own chain of four BUFx24 from the trunk's end and a BUFx16f
        beside each SRAM
-     - 291.9 at sign-off (run top-18b)
+     - 287.3 at sign-off (run top-19)
    * - Latest sink, both levels
      -
-     - 370.4 at sign-off (run top-18b), against 350
+     - 339.7 at sign-off (run top-19), against 350
 
-The final build (run top-18b) gives these spans at sign-off, with both
+The final build (run top-19) gives these spans at sign-off, with both
 levels linked:
 
 .. list-table::
@@ -434,24 +435,27 @@ levels linked:
      - Engine trees past the pin (ps)
      - Insertion and skew (ps)
    * - SS
-     - 278.1 to 370.4
-     - 244.3 to 252.1
-     - 87.7 to 109.2
-     - 370.4 and 92.3
+     - 274.5 to 339.7
+     - 218.1 to 225.2
+     - 87.7 to 109.1
+     - 339.7 and 65.2
    * - TT
-     - 233.8 to 315.8
-     - 211.2 to 215.4
-     - 70.0 to 88.2
-     - 315.8 and 82.1
+     - 225.6 to 286.3
+     - 184.9 to 192.0
+     - 70.0 to 88.1
+     - 286.3 and 60.7
    * - FF
-     - 211.6 to 289.2
-     - 194.3 to 199.4
+     - 200.9 to 260.4
+     - 166.3 to 175.8
      - 60.8 to 77.4
-     - 289.2 and 77.6
+     - 260.4 and 59.5
 
-The dump queue SRAMs now sit in the middle of the sinks. The ECO's clock
-pass takes in the late registers but loads the branch above them, which
-makes the L2 bank SRAMs the latest sinks, so the budget is still missed
+The dump queue SRAMs sit in the middle of the sinks. On the routed
+extraction the ECO's clock pass gives the late registers behind
+``clkbuf_4_9_0`` a copy of their branch buffer, and brings the engine pins
+in by copying ``clkbuf_1_1__f`` and taking out the delay buffer
+``delaybuf_2``, each edit judged on every sink. The budget is then met at
+all three corners, with the L2 bank SRAMs the latest sinks at 339.7 ps at SS
 (the clock closure record in runs/ gives the detail).
 
 A trunk at twice the width would have half the resistance, but where its

@@ -373,6 +373,28 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 30,835 placed
      - 53.0%
      - :doc:`clock-closure`
+   * - top-18c
+     - aldeburgh_corr
+     - top-18's base route with the ECO of f81b8be (clock pass judged on every sink), sign-off (failed ``record`` only, setup better than recorded), own clock report and flat timing; record renewed from it
+     - +37.1
+     - 0
+     - +4.5 (FF, both modes)
+     - none
+     - 0
+     - 30,835 placed
+     - 53.0%
+     - :doc:`clock-closure`
+   * - top-19
+     - aldeburgh_corr
+     - ``make signoff`` in one call from a clean clone of f81b8be (brought to 9099e89, the renewed record, during its ECO's clock pass); sign-off figures, every own check passing
+     - +32.0
+     - 0
+     - +4.3 (FF, both modes)
+     - none
+     - 0
+     - 30,835 placed
+     - 53.0%
+     - :doc:`clock-closure`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the engine
 outlines (eight up to top-10, six from top-11) over the core, as the plan

@@ -11,57 +11,53 @@ channels with that error removed from each carrier. A channel manager
 exchanges NCO increments and dump records with the baseband processor over
 two 64-bit AXI4-Streams, and a register ring carries the configuration.
 
-![Top level after routing (run top-18b)](runs/aldeburgh_corr_final.png)
+![Top level after routing (run top-19)](runs/aldeburgh_corr_final.png)
 
 ## Status
 
-Both levels give `SIGNOFF PASS` in run top-18b. Run top-18 was one `make
-signoff` from a clean clone of commit 66fbf4b with an empty build folder,
-brought forward to commit 744fcea before its ECO started (that commit
-changes only the ECO's scripts, which no earlier step reads). The engine
-signed off, and the top failed only its tap rules, because the ECO's
-legalization had moved taps. Run top-18b is the same database with the
-ECO's tap pass restored (commit 1b18af8), the top's sign-off, the
-project's own checks and the hand-off views run again. No single
-`make signoff` of 1b18af8 has been run.
-
-One target is missed and stays open in `signoff/pending`: the `core_clk`
-insertion across both levels, 370.4 ps at SS against 350 ps, with 92.3 ps
-of skew at SS and 82.1 ps at TT against 80 ps. This is worse than release
-1.0 (355.8 ps), and the cause is given under Open items. Every other target
-is met. The RTL is frozen, and the die outline is fixed at 244.035 x
+Every target of the specification is met in run top-19, one `make
+signoff` in a fresh clone of commit f81b8be with an empty build folder
+(3 h 32 min on 15 cores). Both levels give `SIGNOFF PASS`, and the
+project's own checks pass 10 of 10, the clock report included: the
+`core_clk` insertion across both levels is 339.7 ps at SS against 350 ps,
+and its skew 65.2 ps against 80 ps. The clone was brought forward once, to
+commit 9099e89, while its ECO's clock pass ran. That commit changes only
+`runs/signoff.csv`, the record of figures that sign-off compares with,
+which no flow stage reads; the record had been renewed from run top-18c,
+whose setup (+37.1 ps) was better than the old record by more than its
+tolerance. The RTL is frozen, and the die outline is fixed at 244.035 x
 196.092 um (47,853 um2).
 
 ## Targets and results
 
 Figures come from sign-off (`signoff run`, extracted parasitics, 5% OCV)
 unless the row names one of the project's own scripts, which read
-sign-off's parasitics of both levels linked flat. Engine figures are from
-the engine built in run top-18 (engine-12), top figures from run top-18b.
+sign-off's parasitics of both levels linked flat. Both levels were built in
+run top-19.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns | engine +42.1 ps, top +29.4 ps | engine-12, top-18b |
-| Hold at SS, TT and FF, both modes | met | engine +15.9 ps (FF); top +0.7 ps (FF, both modes) | engine-12, top-18b |
-| Flat setup and hold, both levels linked (own script) | met | setup +16.5 ps at SS (`scan_in[2]`), hold +0.6 ps at FF | top-18b |
+| Core clock, setup at SS | 0.833 ns | engine +42.1 ps, top +32.0 ps | top-19 |
+| Hold at SS, TT and FF, both modes | met | engine +15.9 ps (FF); top +4.3 ps (FF, both modes) | top-19 |
+| Flat setup and hold, both levels linked (own script) | met | setup +17.6 ps at SS (`incr_axis_tlast`), hold +4.3 ps at FF | top-19 |
 | Channels per 12,288-cycle block | 66 or more | 66 | bench `workload` |
 | Correction latency | 90 cycles or less | 75 | bench `workload` |
 | Epoch exit spread across lanes | 0 cycles | 0 | bench `workload` |
-| Reset sweep (20 runs) | all hold | 20 of 20 on the RTL and on the routed netlist from four starts ([table](runs/reset-sweep.rst)) | top-18b |
-| Coverage, lines and branches | 90% | top 98.8% and 97.7%; engine 100% and 100% | top-18b, engine-12 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 19; engine 30 and 16 | top-18b, engine-12 |
-| Insertion delay across both levels (own script) | 350 ps | **missed**: 370.4 ps at SS (bank SRAM `u_bank_l2_s0_a`), 315.8 ps at TT, 289.2 ps at FF | top-18b |
-| Skew across both levels (own script) | 80 ps | **missed**: 92.3 ps at SS, 82.1 ps at TT; 77.6 ps at FF | top-18b |
-| Clock slew at TT | 60 ps | engine 29.4 ps, top 42.3 ps | engine-12, top-18b |
-| Gray pointer skew and delay (own script) | 200 ps, 700 ps | all 12 buses met at SS and FF, worst skew 26.3 ps, worst delay 149.2 ps (SS) ([table](runs/gray-pointers.rst)) | top-18b |
-| SLVT share (own script) | 28% | 8.4% over all cells (7,581 of 90,655) | top-18b |
-| Static IR drop, worst rail | 0.5% engine, 1.5% top | engine 0.35%, top 1.43% | engine-12, top-18b |
-| DRC, LVS | clean | 0 and pass at both levels | engine-12, top-18b |
-| Scan shift, 17 chains (own script) | every chain shifts | 17 of 17 | top-18b |
-| Four-state reset simulation (own script) | no control output unknown | 13 of 13 | top-18b |
-| Cells as placed | about 53,000 in the requirement (an estimate); about 73,800 in the corrected plan | 73,801 before trees and hold (6 x 7,161 + 30,835), which meets the corrected plan | engine-12, top-18 |
+| Reset sweep (20 runs) | all hold | 20 of 20 on the RTL and on the routed netlist from four starts ([table](runs/reset-sweep.rst)) | top-19 |
+| Coverage, lines and branches | 90% | top 98.8% and 97.7%; engine 100% and 100% | top-19 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 19; engine 30 and 16 | top-19 |
+| Insertion delay across both levels (own script) | 350 ps | 339.7 ps at SS (bank SRAM `u_bank_l2_s0_a`), 286.3 ps at TT, 260.4 ps at FF | top-19 |
+| Skew across both levels (own script) | 80 ps | 65.2 ps at SS, 60.7 ps at TT, 59.5 ps at FF | top-19 |
+| Clock slew at TT | 60 ps | engine 29.4 ps, top 43.4 ps | top-19 |
+| Gray pointer skew and delay (own script) | 200 ps, 700 ps | all 12 buses met at SS and FF, worst skew 27.0 ps, worst delay 149.0 ps (SS) ([table](runs/gray-pointers.rst)) | top-19 |
+| SLVT share (own script) | 28% | 8.4% over all cells (7,558 of 90,377) | top-19 |
+| Static IR drop, worst rail | 0.5% engine, 1.5% top | engine 0.35%, top 1.43% | top-19 |
+| DRC, LVS | clean | 0 and pass at both levels | top-19 |
+| Scan shift, 17 chains (own script) | every chain shifts | 17 of 17 | top-19 |
+| Four-state reset simulation (own script) | no control output unknown | 13 of 13 | top-19 |
+| Cells as placed | about 53,000 in the requirement (an estimate); about 73,800 in the corrected plan | 73,801 before trees and hold (6 x 7,161 + 30,835), which meets the corrected plan | top-19 |
 | Die outline | 1.25:1 at 53% | 244.035 x 196.092 um (47,853 um2), 53% starting utilization | top-11 |
-| Power at TT, workload | none | 204.3 mW (engines 6 x 5.51 mW), an estimate for the SRAMs' share | top-18b, engine-12 |
+| Power at TT, workload | none | 204.1 mW (engines 6 x 5.51 mW), an estimate for the SRAMs' share | top-19 |
 
 The engine's placed count is taken before its clock tree and hold buffers,
 as the plan defines the count. Run records are in [runs/](runs/index.rst),
@@ -114,9 +110,9 @@ as signed off.
 | `python3 tests/gen_cases.py` | regenerates the cases under `tests/cases/` |
 
 A full `make signoff` took 2 h 35 min (run top-14) and 2 h 14 min (run
-top-15) on 15 cores (engine on 5 threads, top on 8). Run top-18, with the
-ECO's clock pass and its extra route, took 2 h 57 min up to the end of the
-top's sign-off.
+top-15) on 15 cores (engine on 5 threads, top on 8). With the ECO's clock
+pass and its extra route it took 3 h 32 min (run top-19, including the
+own checks and the hand-off views).
 
 ## Open items
 
@@ -124,32 +120,24 @@ top's sign-off.
   access point on a pin that the edits had not touched (runs top-10 and
   top-12). The cause inside the router was not found, so the ECO routes
   every signal net again from its global route, once in the clock pass and
-  once in the shift pass (about 20 minutes each). Whether the one-site pad
+  once in the shift pass (about 25 minutes each). Whether the one-site pad
   around new cells alone would prevent it is untested.
-- The clock insertion across both levels is 370.4 ps at SS against 350 ps,
-  and the skew 92.3 ps at SS and 82.1 ps at TT against 80 ps (run top-18b,
-  [runs/clock-closure.rst](runs/clock-closure.rst)). The best figure measured
-  is still release 1.0's 355.8 ps. Of the three changes tried, the dump
-  queues' own branch (A) works: they arrive at 291.9 ps, in the middle of
-  the sinks. The trunk of twice the width (B) is off the kit's width table on
-  every routing layer, and was not run. The ECO's clock pass (C) took the
-  late registers behind `clkbuf_4_9_0` from 363.8 ps to 280.9 ps, but its
-  copies of that branch buffer load the level-2 net above it, and the bank
-  SRAMs `u_bank_l2_s0_a` and `_b` and the bank writer's registers, which
-  hang below the same net, became the latest sinks (370.4 ps, up from
-  339.2 ps). C judges a split only on the sinks that it moves, so it did not
-  see this. The next step is to judge each split on every sink of the clock
-  and to prefer the branch buffer's own input net.
-- The ECO's legalization sets every instance that is not on its list of
-  unchanged cells to `PLACED`, the floorplan's taps and endcaps included,
-  so detailed placement moves some of them off their rows (211 cells on
-  three n-wells without a tap in run top-18). The floorplan stage now checks
-  that every row segment is tapped (it adds none on this outline), and the
-  ECO's tap pass stays, after the threshold-voltage step, to replace what
-  the legalization moved. Keeping the taps `LOCKED` in the ECO is the fix,
-  and it has not been run.
-- Hold at FF is +0.7 ps at sign-off and +0.6 ps flat, which leaves no margin
-  (run top-18b). Release 1.0 had +4.5 ps.
+- The ECO's clock pass judges its edits on placement estimates of the
+  change of arrival, which are pessimistic for the new nets. The copy for
+  `clkbuf_4_9_0` was predicted to take its leaves from 363.8 ps to
+  352.5 ps at SS and took them to about 275 ps (run top-19), so those
+  registers are now the block's earliest sinks, 4 ps earlier than before
+  the pass. The skew stays 14.8 ps inside its limit, but the pass's check
+  that no clock's earliest sink gets earlier did not hold on the routed
+  extraction ([runs/clock-closure.rst](runs/clock-closure.rst)).
+- The insertion is met with 10.3 ps to spare at SS. The latest sinks are
+  the L2 bank SRAMs (`u_bank_l2_s0_a` at 339.7 ps), which no step of the
+  flow corrects below the 345 ps trigger.
+- Hold at FF is +4.3 ps at sign-off and flat (run top-19), inside the 5 ps
+  margin that the ECO repairs to on the flow's extraction.
+- Run top-19's checkout was brought forward once during the run, to commit
+  9099e89, which changes only `runs/signoff.csv`. No flow stage reads that
+  file, but the run is not a build of a single commit from start to end.
 - Sign-off extracts one set of parasitics and uses it at SS, TT and FF, so
   the three SPEF views are the same file.
 - The SRAMs have a typical-only model in the kit. Their timing is derated
@@ -176,14 +164,16 @@ of which the flow or sign-off reads for its figures.
 
 ## Release 1.1
 
-Release 1.1 is commit a5a4b02. It differs from commit 1b18af8, the flow of
-run top-18b, only in README.md, doc/, runs/ and `signoff/pending`, none of
-which the flow or sign-off reads for its figures. Its figures are those of the table above,
-from runs top-18 and top-18b. Both levels give `SIGNOFF PASS`, and the
-project's own checks pass except the clock report, which fails the
-`core_clk` insertion and skew (see Open items). The release moves the
-planned size to about 73,800 placed cells, checks the taps at the
-floorplan, gives the dump queues a clock branch of their own, adds the
-ECO's clock pass, and finishes the style pass over rtl/ and tb/. The open
-items above are open in the release.
-
+Release 1.1 is the commit that brings this section. It differs from commit 9099e89, the
+checkout of run top-19, only in the Makefile's `records` target, README.md,
+doc/, runs/ and `signoff/pending`. None of these is read by a flow stage,
+and sign-off reads only the last, whose one row (`clock_insertion`, a key of
+the project's own, which sign-off does not judge) the release removes. Its figures are those of the table above, from run top-19:
+`SIGNOFF PASS` at both levels and every own check passing, so every target
+is met. The release moves the planned size to about 73,800 placed cells,
+leaves the floorplan's taps in place through the ECO (which adds none),
+gives the dump queues a clock branch of their own, adds the ECO's clock
+pass judged on every sink, and finishes the style pass over rtl/ and tb/.
+Commit a5a4b02, named as release 1.1 before, landed with the clock
+insertion and skew missed (runs top-18 and top-18b) and is superseded by
+this commit. The open items above are open in the release.
