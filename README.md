@@ -164,7 +164,7 @@ of which the flow or sign-off reads for its figures.
 
 ## Release 1.1
 
-Release 1.1 is the commit that brings this section. It differs from commit 9099e89, the
+Release 1.1 is commit 18f0e0d. It differs from commit 9099e89, the
 checkout of run top-19, only in the Makefile's `records` target, README.md,
 doc/, runs/ and `signoff/pending`. None of these is read by a flow stage,
 and sign-off reads only the last, whose one row (`clock_insertion`, a key of
