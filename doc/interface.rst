@@ -559,8 +559,9 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0xA1C0
-     - block identifier
+     - 0xA1C1
+     - block identifier: 0xA1C1 from release 1.2 on; release 1.1 reads
+       0xA1C0
    * - 0x01
      - ``CONTROL``
      - RW
@@ -623,12 +624,89 @@ Registers
      - 0
      - worst spread, in core cycles, of one epoch's marker pops across the
        three lanes
+   * - 0x18
+     - ``ALIGN_CAUSE``
+     - RO
+     - 0
+     - cause of the latest loss of alignment, tagged with its ``ALIGN_LOSS``
+       value (see Alignment loss cause); release 1.1 has no register here and
+       reads 0
 
-The status registers 0x10 to 0x17 (apart from ``STATUS[4]``) are core values,
+The status registers 0x10 to 0x18 (apart from ``STATUS[4]``) are core values,
 copied to the ring side by a handshake that repeats continuously, so a read
 shows a value at most about 1 us old. They are cleared by core reset, and
 read 0 after a ring reset until the next copy arrives. A read takes both
 bytes of a register at once, so a value never tears between its halves.
+
+Alignment loss cause
+~~~~~~~~~~~~~~~~~~~~
+
+``ALIGN_CAUSE`` (0x18, release 1.2 on) holds the cause of the latest loss of
+alignment. A *loss* is each event that increments ``ALIGN_LOSS`` (see
+Alignment), and the *cycle of the loss* is the core cycle in which the aligner
+decides it. Every loss replaces the whole register on the same core clock edge
+on which ``ALIGN_LOSS`` takes its increment, with every condition below that
+held in the cycle of the loss. Several bits may be set by one loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Set when
+   * - ``[2:0]``
+     - bit ``N``: while aligned, all three lanes present a sample for a pop,
+       the sample is not the one that follows sample 1,023, and lane ``N``'s
+       sample carries a marker (a marker at a count other than 0: an early
+       slip)
+   * - ``[5:3]``
+     - bit ``3 + N``: lane ``N`` had no marker when one was due. Either,
+       while aligned, all three lanes present the sample that follows sample
+       1,023 (count 1,024) and lane ``N``'s carries no marker (a late slip or
+       a lost marker); or the hunt window runs out and lane ``N`` holds no
+       marker
+   * - ``[8:6]``
+     - bit ``6 + N``: lane ``N`` is down in the cycle of the loss
+   * - ``[11:9]``
+     - bit ``9 + N``: lane ``N``'s elastic buffer dropped a sample that the
+       core saw while aligned, since the previous loss or core reset. A drop
+       reaches the core two to three core cycles after the lane clock edge
+       that dropped it, and counts only if the aligner is aligned in that
+       core cycle. Drops during the hunt are normal (a lane that holds its
+       marker takes no more samples) and do not count
+   * - ``[12]``
+     - all three lanes are up in the cycle of the loss, and ``RUN`` is clear
+       or the core has no valid configuration copy
+   * - ``[13]``
+     - the hunt window runs out: not all three lanes held a marker within
+       the 120 core cycles that follow the first held marker (see Alignment)
+   * - ``[15:14]``
+     - tag: the low two bits of the ``ALIGN_LOSS`` value that this loss
+       produced
+
+The bits combine as the examples show. A lost marker on lane 2 gives a loss
+at count 1,024 with bit 5. The other lanes then hold their markers, and about
+120 cycles later the window runs out, a second loss with bits 13 and 5 (lane 2
+held none). A PHY that holds lane 2's sample valid low for a while makes lanes
+0 and 1 overflow. Their next markers come early and set bits 0 and 1, and bits
+9 and 10 show that those lanes dropped samples, so lane 2 is the slow one. A
+lane reset while aligned gives bit ``6 + N``. ``RUN`` cleared while aligned
+takes effect at the next commit and gives bit 12.
+
+``ALIGN_CAUSE`` and ``ALIGN_LOSS`` travel in the same status copy, so one copy
+always pairs a cause with the count of its loss. Firmware reads them in
+separate frames, so to read the cause of a known loss it reads ``ALIGN_LOSS``,
+then ``ALIGN_CAUSE``, then ``ALIGN_LOSS`` again. If the two counts are equal
+and their low two bits equal the tag, the cause belongs to that count's loss;
+otherwise a loss came between the reads, and firmware reads again. A count of
+0 means no loss since core reset, and the register then reads 0.
+
+Core reset clears ``ALIGN_CAUSE`` with ``ALIGN_LOSS`` and the dropped-sample
+record of bits ``[11:9]``; the ring side shows the cleared values once the
+next copy arrives. A ring reset alone leaves the core's values as they are:
+the ring side reads 0 until the next copy arrives and then the core's current
+value, as for the other status registers. A lane reset is no reset of the
+register; a lane that goes down while aligned or while a marker is held causes
+a loss as above.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
