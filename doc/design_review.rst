@@ -7,7 +7,10 @@ that broke the plan, the fix that went into the specification, and the test
 or run that covers it. Rows 11 to 15 come from a second reading of the plan
 against the requirements, done the same way. Rows 16 and 17 come from a
 reading of the change to six engines after trial synthesis (two tiles of
-three, word 0 and word 1 in separate memories).
+three, word 0 and word 1 in separate memories). Rows 18 to 22 come from a
+reading of the release 1.2 change (``ALIGN_CAUSE`` and the new ``ID``, made
+on the release 1.1 layout) against the requirements, the plan and the
+interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +168,58 @@ three, word 0 and word 1 in separate memories).
        sit at the ring pins).
      - clock report across both levels at the clock tree stage and at
        sign-off
+   * - 18
+     - Lane 2 loses the marker of epoch j+1. The loss at count 1,024 records
+       lane 2, but lanes 0 and 1 then hold their markers, the hunt window
+       runs out about 120 cycles later, and that second loss replaces the
+       register with "window ran out" and no lane.
+     - high
+     - A window that runs out also sets the missing-marker bit of every lane
+       that held no marker.
+     - bench run ``lane_marker``: one lost marker on each lane in turn, both
+       losses read back with their tags
+   * - 19
+     - Cause flops that sample the conditions one cycle behind them change
+       one edge before ``ALIGN_LOSS``, so one status copy pairs the new cause
+       with the old count. Loaded on ``abort`` instead, they sample a cycle
+       in which ``aligned`` is already low, so aligned losses and window
+       expiries lose their bits.
+     - medium
+     - The loss conditions are registered beside ``abort``, and the register
+       loads them and its tag while ``abort`` is high, on the same edge as
+       the count.
+     - bench assertion in every run that each read sequence with equal
+       counts gives a tag equal to the count's low bits; equivalence of the
+       changed layout with the patched RTL
+   * - 20
+     - The new ring-side capture flops sit beside the core holding register,
+       so "the nearest chain" puts ring and lane flops on core chains, which
+       then leave their clock domain and miss hold in shift.
+     - medium
+     - Each new flop joins the nearest chain of its own clock, and hold on
+       the new scan links is repaired in shift and counted in the change's
+       size.
+     - scan shift simulation through every chain at its new length; hold in
+       shift at sign-off of the changed top
+   * - 21
+     - An incremental route of the touched nets stopped with ``DRT-1231`` on
+       this top (runs top-10 and top-12), and the route known to work rewires
+       every signal net and moves the closed timing.
+     - high
+     - The change's nets are routed with every other net held as special
+       wiring, in a session from the DEF, and spliced in, tried first on the
+       identifier change alone. The fallback (every signal net, clock nets
+       held, hold repair in both modes, a new clock report) is reported as a
+       miss of the change's own target.
+     - the change's run record with the router's lines; ``[frozen]`` at
+       sign-off; the clock report after the change
+   * - 22
+     - Lane 2's PHY holds sample valid low for 20 sample periods. Lanes 0 and
+       1 overflow, their next markers come early, and the register blames
+       lanes 0 and 1 while lane 2 is the one at fault.
+     - medium
+     - Three bits record which lanes dropped a sample while aligned since
+       the previous loss. The lane receivers' dropped-sample synchronizers
+       are brought back with their crossing listed.
+     - bench run ``gaps``: a stall of 24 samples on each lane in turn while
+       aligned, the register read back

@@ -621,3 +621,42 @@ top-12 to top-14), so the planned size is corrected to about 73,800 placed
 cells. The reason is given unit by unit in the cell-count record
 (``runs/cell-count.rst``).
 Nothing was added or cut to move the count.
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds ``ALIGN_CAUSE`` (see the interface specification,
+Alignment loss cause) and sets ``ID`` to 0xA1C1. We make it on the routed
+release 1.1 top, the way a frozen layout is changed, so the release 1.1
+sources and flow still build release 1.1.
+
+The logic sits beside the lane aligner and the ring node. The aligner
+registers its loss conditions beside ``abort`` (11 flops) and keeps three
+dropped-sample flags, the status counters hold the register (14 flops, since
+its tag equals the low bits of ``ALIGN_LOSS`` and synthesis merges those two
+flops with the count), each lane receiver gets back its dropped-sample toggle
+and synchronizer (one lane flop and three core flops), and the status copy
+grows from 117 to 133 bits (15 more holding flops on the copy's clock gate
+and 15 more ring-side capture flops, the 16th pair being merged like the
+tag). That makes 68 flops. The read decode gains address 0x18.
+
+The change is a stage of its own after the release 1.1 post-route stage.
+It copies the fan-in cones of the changed registers from a synthesis of the
+patched RTL into the routed top, found by a proof that compares both
+syntheses cut at their registers, takes nets that the proof shows release
+1.1 already has from the routed top, and sweeps the gates that die. On run
+top-19's databases that was 490 cells in, 257 out, and 16 existing registers
+with a new input cone (the ring frame's read-data bytes), see the change's
+run record. New cells go into free sites next to the cells they connect to,
+with every release 1.1 cell locked and one site clear on each side. A new
+flop hangs on the nearest leaf of its own clock and goes into the nearest
+scan chain of its own clock, ahead of the flop nearest to it. Hold is
+repaired into the new flops in the functional pass and on the new scan
+links in the shift pass, with delay buffers that count in the change.
+
+The change's nets are routed with every other net held, as special wiring
+in a session from the DEF, and their wiring is spliced into the change's
+database. If that route cannot be made clean, the fallback is the release
+flow's route of every signal net with the clock nets held, with hold repair
+in both modes and a new clock report, and the rerouted nets are then a miss
+of the change's own target.

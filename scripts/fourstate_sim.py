@@ -29,8 +29,8 @@ CHECKS = [
 ]
 
 
-def design_sources():
-    design = json.loads((ROOT / "designs" / "aldeburgh_corr.json").read_text())
+def design_sources(design_file):
+    design = json.loads(Path(design_file).read_text())
     sources = []
     for pattern in design["files"]:
         sources += sorted(Path(name) for name in glob.glob(str(ROOT / pattern)))
@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--skip-traffic", action="store_true",
                         help="leave every input idle after the power-up reset")
     parser.add_argument("--timeout", type=int, default=1500)
+    parser.add_argument("--design", default=str(ROOT / "designs" / "aldeburgh_corr.json"),
+                        help="design file that names the RTL, such as a patched copy's")
     args = parser.parse_args()
 
     build = Path(args.build)
@@ -52,7 +54,7 @@ def main():
     results = {}
 
     # Sources
-    rtl = design_sources()
+    rtl = design_sources(args.design)
     models = sorted((ROOT / "rtl" / "models").glob("*.sv"))
     bench = [BENCH / "ICGx1_ASAP7_75t_R.v", BENCH / "fourstate_tb.sv"]
 

@@ -6,11 +6,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/own
+# The release 1.2 change runs them on its own top: TOP_LEVEL names its
+# sign-off run, and DESIGN the patched copy's design file.
+top_level=${TOP_LEVEL:-aldeburgh_corr}
+out=${OWN_OUT:-build/own}
 engine_results=build/corr_engine/results/asap7/corr_engine/base
 top_results=${TOP_RESULTS:-build/aldeburgh_corr/results/asap7/aldeburgh_corr/eco}
+design=${DESIGN:-designs/aldeburgh_corr.json}
 engine_rc=build/signoff/corr_engine/parasitics
-top_rc=build/signoff/aldeburgh_corr/parasitics
+top_rc=build/signoff/$top_level/parasitics
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -20,7 +24,7 @@ levels=(--engine-netlist "$engine_results/6_final.v" --top-netlist "$top_results
         --engine-spef "slow=$engine_rc/SS.spef" --engine-spef "fast=$engine_rc/FF.spef"
         --top-spef "slow=$top_rc/SS.spef" --top-spef "fast=$top_rc/FF.spef")
 
-check fourstate python3 scripts/fourstate_sim.py --build "$out/fourstate"
+check fourstate python3 scripts/fourstate_sim.py --build "$out/fourstate" --design "$design"
 check scan_shift python3 scripts/scan_shift_sim.py --engine "$engine_results/6_final.odb" \
   --top "$top_results/6_final.odb" --build "$out/scan"
 check clock_tree tclsh scripts/clock_report.tcl "${levels[@]}" --corners "slow typical fast" \
@@ -45,8 +49,8 @@ check slvt_share openroad -no_splash -python scripts/slvt_share.py \
 
 # Result tables for runs/
 check gray_table python3 scripts/result_tables.py gray --log "$out/gray_pointers.log" --out "$out/tables"
-check reset_sweep_table python3 scripts/result_tables.py sweep --out "$out/tables"
-check excerpts python3 scripts/result_tables.py excerpts --out "$out/tables"
+check reset_sweep_table python3 scripts/result_tables.py sweep --level "$top_level" --out "$out/tables"
+check excerpts python3 scripts/result_tables.py excerpts --level "$top_level" --out "$out/tables"
 
 # Item lines for the run records
 grep -h -E "^(PASS|FAIL) " "$out"/*.log >"$out/items.txt"

@@ -252,7 +252,7 @@ def excerpts(args):
     text += (f"Worst paths per level, mode and corner from sign-off's reports, with extracted parasitics and "
              f"5% OCV (commit {args.commit}). Slack is in ps. The full reports are in build/signoff/LEVEL/timing "
              "and build/signoff/LEVEL/ir after make signoff.\n\n")
-    for level in LEVELS:
+    for level in [LEVELS[0], args.level]:
         report = json.loads(read(signoff / level / "report.json"))
         text += heading(level, "-") + "\n"
         text += f"Sign-off verdict: {report['verdict']}.\n\n"
@@ -302,9 +302,10 @@ def main():
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--paths", type=int, default=1)
     parser.add_argument("--out", default="build/own/tables")
+    parser.add_argument("--level", default="aldeburgh_corr", help="sign-off run that the sweep is read from")
     args = parser.parse_args()
     if args.table == "sweep":
-        args.signoff = str(Path(args.signoff) / "aldeburgh_corr")
+        args.signoff = str(Path(args.signoff) / args.level)
     try:
         args.commit = args.commit or commit()
         problems = {"gray": gray, "sweep": sweep, "excerpts": excerpts}[args.table](args)

@@ -1,5 +1,5 @@
 name = "aldeburgh_corr_change"
-include = "signoff/aldeburgh_corr.limits.toml"
+include = ["signoff/aldeburgh_corr.limits.toml", "eco/frozen.toml"]
 design = "$src/designs/aldeburgh_corr.json"
 patience = 3
 
@@ -7,19 +7,20 @@ patience = 3
 [vars]
 src = "build/change/src"
 
+# The changed top, and the synthesis of the patched RTL that it must equal
 [files]
-synth = "build/aldeburgh_corr/results/asap7/aldeburgh_corr/base/1_2_yosys.v"
-odb = "build/aldeburgh_corr/results/asap7/aldeburgh_corr/eco/6_final.odb"
-gds = "build/aldeburgh_corr/results/asap7/aldeburgh_corr/eco/6_final.gds"
+synth = "build/change/synth/results/asap7/aldeburgh_corr/base/1_2_yosys.v"
+odb = "build/aldeburgh_corr/results/asap7/aldeburgh_corr/change/6_final.odb"
+gds = "build/aldeburgh_corr/results/asap7/aldeburgh_corr/change/6_final.gds"
 
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/aldeburgh_corr_func.sdc"]
+sdc = ["$src/constraints/aldeburgh_corr_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/aldeburgh_corr_shift.sdc"]
+sdc = ["$src/constraints/aldeburgh_corr_shift.sdc"]
 
 # Scan ports in functional mode
 # The scan enable is low, so each scan port takes 45% of its chain's clock
@@ -71,6 +72,11 @@ from = ["u_lane_rx_*.u_lane_reset.stage2*", "u_lane_rx_*.lane_open*", "u_lane_rx
 reason = "the lane's reset and clear acknowledge go to the core, and the core's open flag to the lane, so both sides of a buffer restart together"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx_*.overflow_toggle*"]
+reason = "each lane's dropped-sample toggle reaches the core through a synchronizer, where a change marks one dropped sample"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_lane_rx_*.entries*"]
 reason = "an elastic buffer entry is read only once the synchronized write pointer covers it"
@@ -108,3 +114,26 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the clock-gate cell's latch must keep the kit cell's timing"
+
+# Size of the change
+# Set from the patch's synthesis before the change's first route. Its cones
+# and flops come to 490 cells, the new loads on 30 release 1.1 nets get a
+# buffer each, and up to 80 delay buffers may go to hold. The gates that go
+# are the dead part of the replaced read decode, 257 in the netlist step.
+# Every routed net with a changed pin is counted, 721 in the netlist step,
+# with room for the hold buffers' nets.
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_removed"
+max = 260
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800

@@ -1,0 +1,108 @@
+Release 1.2 change: first trials
+================================
+
+The change adds ``ALIGN_CAUSE`` and sets ``ID`` to 0xA1C1 on the routed
+release 1.1 top (``make change-top``, scripts in ``eco/scripts``). These
+trials ran on the release 1.1 databases of run top-19, not in a release run,
+so no figure here is a sign-off of release 1.2.
+
+Netlist step
+------------
+
+We synthesized the patched RTL with the release 1.1 settings (28,884 cells
+with 6,872 flops, against 28,566 and 6,804) and let ``change_netlist.py``
+compare it with release 1.1's synthesis, both cut at their registers. ABC's
+``fraig`` proved every register input equal except 16: the ring frame's
+``held_byte[7:0]`` and ``out_data[7:0]``, which take the read data. Five
+registers of the patched synthesis carry another copy's name, since
+synthesis merges equal registers and kept the other one (three in the state
+ports, and ``holding[131]`` and ``ring_status[131]``, which equal
+``holding[5]`` and ``ring_status[5]`` because the tag equals the low bits of
+``ALIGN_LOSS``). The proof pairs them, and the routed top keeps its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Full change
+     - ``ID`` alone
+   * - New flops
+     - 68
+     - 0
+   * - Cells copied from the patched synthesis (flops included)
+     - 490
+     - 21
+   * - Cone nets taken from release 1.1 (proved equal)
+     - 234 of 716
+     - 55 of 94
+   * - Buffers for new loads on release 1.1 nets
+     - 30
+     - 0
+   * - Hold buffers, functional pass, placement estimates
+     - 27
+     - 0
+   * - Hold buffers, shift pass
+     - 0
+     - 0
+   * - Dead gates swept
+     - 257
+     - 17
+   * - Nets to route
+     - 1,011
+     - 88
+
+In the first full trial the new ``ALIGN_CAUSE`` flops hung straight on an
+``INVx1`` of release 1.1 that already drove 31 loads, and their inputs missed
+setup by 94 ps on placement estimates (slew 617 ps). Since then, four or more
+new loads on one release 1.1 net get a buffer of their own, and the new
+flops' inputs read +59.7 ps of setup and, after 27 buffers, +15.2 ps of hold
+at the same stage. The new scan links read +15.3 ps of hold in shift without
+repair, because each new flop joined a chain of its own clock (15 holding
+flops on core chains, the 16 ring-side flops on the ring chain, the three
+lane toggles on their lanes' chains).
+
+``ID`` alone, routed
+--------------------
+
+The identifier change alone was routed with every other net held as special
+wiring in a session from the DEF (``route_change``), spliced into the
+change's database and taken through the flow's final report and GDS.
+The router's lines:
+
+.. code-block:: text
+
+   [INFO FLW-0994] 41710 nets held as special wiring (743851 boxes)
+   [INFO GRT-0018] Total wirelength: 1682 um
+   [INFO DRT-0199]   Number of violations = 207.
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0999] finished after 132 s
+
+Sign-off of that layout (``--only logic,layout,timing,decks,goals``) passed
+``frozen`` (21 cells added, 17 removed, none moved, 105 nets rerouted),
+``equiv`` and ``rtl`` against the ``ID``-only RTL, ``slack`` (setup +32.0 ps
+at SS, hold +4.3 ps at FF, as in release 1.1), ``clocks``, ``structure`` and
+``placement``. It failed ``routing`` with 30 corner-spacing markers (19 on
+M2, 11 on M3) and ``drc`` with 21 (M2.S.6 and M3.S.6), every one between a
+rerouted net and a held one. The detailed router counted none of them, so it
+does not apply the corner-spacing rule against held special wiring. The
+``crossings``, ``power`` and ``ir`` failures of that run come from the trial
+set-up (the change's crossing list and the release 1.2 bench against an
+``ID``-only RTL) and say nothing about the layout.
+
+That run used an earlier copy of the routing scripts, whose round trip of
+the database left 17 more nets rerouted (105) than listed (88). The scripts
+now in ``eco/scripts`` write the database back and require its nets to equal
+the spliced DEF's.
+
+Open
+----
+
+* The held-net route leaves corner-spacing violations against held wiring.
+  The full change was not routed yet. The next attempts are a route that
+  frees the held nets next to each such marker, and the fallback (every
+  signal net again with the clock nets held) if that cannot be made clean.
+* The changed top's sign-off, own checks and hand-off views have not run.

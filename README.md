@@ -73,6 +73,24 @@ and the runs of this table in [runs/clock-closure.rst](runs/clock-closure.rst).
 | Worst paths per mode and corner, IR drop per rail and level | [runs/timing-ir.rst](runs/timing-ir.rst) |
 | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels | `build/handoff/` after `make signoff` (not committed) |
 
+## Release 1.2, in progress
+
+Release 1.2 adds the read-only register `ALIGN_CAUSE` at ring address 0x18
+(the cause of the latest loss of alignment, tagged with its `ALIGN_LOSS`
+value) and changes `ID` to 0xA1C1, as a functional change on the routed
+release 1.1 top. The release 1.1 RTL, bench, constraints and flow stay as
+they are. The RTL, bench and constraint changes are patches in `eco/`, which
+`make change-sources` applies to a copy in `build/change/src`, and the change
+itself is a stage of its own (`make change-top`, scripts in `eco/scripts`)
+with its own sign-off configuration (`signoff/aldeburgh_corr_change.toml`).
+It is not released yet. What has run is recorded in
+[runs/change.rst](runs/change.rst): on the patched sources, the bench, coverage
+and mutants pass (bench 19 of 19 items, lines 99.3%, branches 98.3%, mutants
+27 of 30 and 19 of 20); on release 1.1's databases, the netlist and placement
+steps of the full change, and the identifier change alone routed and signed
+off except for 30 corner-spacing markers that the held-net route leaves
+against held wiring. The full change has not been routed or signed off.
+
 ## What is in the repository
 
 | Path | Contents |
@@ -86,6 +104,7 @@ and the runs of this table in [runs/clock-closure.rst](runs/clock-closure.rst).
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | design files for `signoff` |
 | `scripts/` | CI, the project's own measurements and the result tables; `scripts/probes/` holds a probe that is not part of the flow |
+| `eco/` | the release 1.2 change: patches of the RTL, bench, model and constraints, the stage's scripts, and the generated `[frozen]` table of its sign-off |
 | `doc/` | the plan, the interface specification, the design review and the integration notes |
 | `runs/` | run table, run records, result tables and layout pictures |
 
@@ -105,6 +124,8 @@ as signed off.
 | `make route-engine`, `make route-top` | each level to GDS; a GDS is streamed again only when its final DEF is newer |
 | `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl` in three passes: clock sinks on the routed extraction, functional repair, scan-shift repair and route; then the threshold-voltage step), whose result sign-off reads |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level, the project's own checks and result tables (`scripts/own_checks.sh`, logs and tables in `build/own/`) and the hand-off views |
+| `make change-sources`, `make change-synth` | the patched copy of the sources, and its synthesis with the release 1.1 settings |
+| `make change-top`, `make change-signoff` | the release 1.2 change on the routed release 1.1 top (netlist, placement and hold in both modes, held-net route, final report and GDS), and its sign-off and own checks (`build/own_change/`) |
 | `make views` | the hand-off views of both levels in `build/handoff/` |
 | `make records RUN=NAME` | the Gray pointer, reset sweep, and timing and IR tables of a finished `make signoff`, written into `runs/` under the run's name (`scripts/result_tables.py`) |
 | `python3 tests/gen_cases.py` | regenerates the cases under `tests/cases/` |
@@ -115,6 +136,17 @@ pass and its extra route it took 3 h 32 min (run top-19, including the
 own checks and the hand-off views).
 
 ## Open items
+
+- Release 1.2: the held-net route of the change leaves corner-spacing
+  violations against held wiring (30 on the identifier change alone), which
+  the detailed router does not count. The full change is not routed, and the
+  changed top's sign-off, own checks, hand-off views and release run have not
+  run ([runs/change.rst](runs/change.rst)).
+- Release 1.2 bench: `status_crossing.sv:91` (the ring-side status copy's
+  clear on ring reset) survives a second mutant draw (`--seed 2`), because
+  the bench accepts 0 or the core's value on the first read after a ring
+  reset. Other survivors of both draws are in release 1.1 logic and are
+  listed under the mutants item below.
 
 - DRT-1231 in the ECO. The incremental detailed route of the ECO found no
   access point on a pin that the edits had not touched (runs top-10 and
