@@ -172,16 +172,8 @@ change-layout:
 	diff eco/frozen.toml $(CHANGE)/frozen.toml
 	$(CHANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/scripts/change_place.tcl RUN_LOG_NAME_STEM=8_2_func CHANGE_PASS=func
 	$(CHANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/scripts/change_place.tcl RUN_LOG_NAME_STEM=8_3_shift CHANGE_PASS=shift
-	PATCHED_DEF=$(TOP_CHANGE_RESULTS)/8_3_place.def CHANGED_NETS=$(TOP_CHANGE_RESULTS)/8_3_place.nets \
-	  ROUTED_DEF=$(TOP_CHANGE_RESULTS)/8_4_routed.def ENGINE_LEF=$(VIEWS)/corr_engine.lef FLOW_HOME=$(FLOW_HOME) \
-	  ROUTE_THREADS=$(TOP_CORES) openroad -no_init -no_splash -exit eco/scripts/route_change.tcl 2>&1 | tee $(CHANGE)/8_4_route.log
-	python3 eco/scripts/splice_routes.py --patched $(TOP_CHANGE_RESULTS)/8_3_place.def \
-	  --routed $(TOP_CHANGE_RESULTS)/8_4_routed.def --nets $(TOP_CHANGE_RESULTS)/8_3_place.nets \
-	  --output $(TOP_CHANGE_RESULTS)/8_4_spliced.def 2>&1 | tee $(CHANGE)/8_4_splice.log
-	PATCHED_ODB=$(TOP_CHANGE_RESULTS)/8_3_place.odb SPLICED_DEF=$(TOP_CHANGE_RESULTS)/8_4_spliced.def \
-	  CHANGED_NETS=$(TOP_CHANGE_RESULTS)/8_3_place.nets OUTPUT_ODB=$(TOP_CHANGE_RESULTS)/6_1_fill.odb \
-	  ENGINE_LEF=$(VIEWS)/corr_engine.lef FLOW_HOME=$(FLOW_HOME) ROUTE_THREADS=$(TOP_CORES) \
-	  openroad -no_init -no_splash -python -exit eco/scripts/finish_odb.py 2>&1 | tee $(CHANGE)/8_5_finish.log
+	FLOW_HOME=$(FLOW_HOME) ENGINE_LEF=$(VIEWS)/corr_engine.lef ROUTE_THREADS=$(TOP_CORES) \
+	  bash eco/scripts/route_rounds.sh $(TOP_CHANGE_RESULTS) 2>&1 | tee $(CHANGE)/8_4_route.log
 	cp $(CHANGE_SRC)/constraints/aldeburgh_corr_func.sdc $(TOP_CHANGE_RESULTS)/6_1_fill.sdc
 	$(CHANGE_FLOW) do-6_report do-gds
 	$(MAKE) report-top STAGE=6_final VARIANT=change

@@ -93,6 +93,51 @@ does not apply the corner-spacing rule against held special wiring. The
 set-up (the change's crossing list and the release 1.2 bench against an
 ``ID``-only RTL) and say nothing about the layout.
 
+Routing in rounds
+-----------------
+
+The router's own rule check (``drt::check_drc``) finds those markers once
+every net is ordinary wiring again, and finds none while the other nets are
+held, which confirms the cause. So the route now runs in rounds
+(``route_rounds.sh``): after each held-net route and splice, the check runs
+over the change's area, and the nets of every marker between a routed net
+and another net are routed again in the next round, with everything else
+held, the earlier rounds' wiring included. A clock net of release 1.1 stays
+held and only its partner is routed again. On the identifier change alone
+(run top-19's databases, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Markers against another net after the round
+   * - 1
+     - 88
+     - 31
+   * - 2
+     - 54
+     - 10
+   * - 3
+     - 18
+     - 5
+   * - 4
+     - 9
+     - 2
+   * - 5
+     - 3
+     - 2
+
+After five rounds 124 nets had been routed and two corner-spacing markers
+were left. One of them lies between a routed net and a held clock net
+(``u_ring_node.u_registers.g_tone_word[4].u_gate.gated_clk``), which the
+rounds kept held, so the same marker came back. The script now routes the
+clock net too when the same pair was a marker in the round before, and runs
+six rounds. That version has not run yet. Each round took 4 to 6 minutes
+with its splice and check. The check's box also holds markers on single
+nets (end-of-line keep-out and metal spacing) that release 1.1's database
+shows in the same places, which the rounds leave alone.
+
 That run used an earlier copy of the routing scripts, whose round trip of
 the database left 17 more nets rerouted (105) than listed (88). The scripts
 now in ``eco/scripts`` write the database back and require its nets to equal
@@ -101,8 +146,12 @@ the spliced DEF's.
 Open
 ----
 
-* The held-net route leaves corner-spacing violations against held wiring.
-  The full change was not routed yet. The next attempts are a route that
-  frees the held nets next to each such marker, and the fallback (every
-  signal net again with the clock nets held) if that cannot be made clean.
+* The route in rounds has not yet been made clean (two markers left on the
+  identifier change), and the full change (1,011 nets) was not routed yet.
+  If the rounds cannot be made clean, the fallback is every signal net again
+  with the clock nets held, reported as a miss of the change's target.
+* The netlist step's ``eco/frozen.toml`` was generated on run top-19's
+  databases before the random seed of the pairing simulation was fixed;
+  ``make change-layout`` compares it with the one that it generates and
+  stops on a difference.
 * The changed top's sign-off, own checks and hand-off views have not run.

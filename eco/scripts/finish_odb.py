@@ -53,11 +53,15 @@ def encode_wiring(net, wiring):
             wire_type = word if word != "NEW" else wire_type
             layer = db_tech.findLayer(words[position + 1])
             layer_rule = rule.getLayerRule(layer) if rule is not None else None
+            position += 2
+            # TAPER takes the path back to the default rule
+            if position < len(words) and words[position] == "TAPER":
+                layer_rule = None
+                position += 1
             if layer_rule is not None:
                 encoder.newPath(layer, wire_type, layer_rule)
             else:
                 encoder.newPath(layer, wire_type)
-            position += 2
         elif word == "(":
             end = words.index(")", position)
             values = words[position + 1:end]

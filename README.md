@@ -119,7 +119,7 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command CI runs) |
+| `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on release 1.1's sources and on the release 1.2 patched copy (17 checks, 32 min on commit 9d51bde) |
 | `make place-engine`, `make place-top` | each level through placement |
 | `make route-engine`, `make route-top` | each level to GDS; a GDS is streamed again only when its final DEF is newer |
 | `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl` in three passes: clock sinks on the routed extraction, functional repair, scan-shift repair and route; then the threshold-voltage step), whose result sign-off reads |
@@ -139,9 +139,16 @@ own checks and the hand-off views).
 
 - Release 1.2: the held-net route of the change leaves corner-spacing
   violations against held wiring (30 on the identifier change alone), which
-  the detailed router does not count. The full change is not routed, and the
-  changed top's sign-off, own checks, hand-off views and release run have not
-  run ([runs/change.rst](runs/change.rst)).
+  the detailed router does not count. Routing in rounds, each followed by
+  the router's own rule check, took them to 2 in five rounds; the version
+  that also frees a repeating clock partner has not run. The full change is
+  not routed, and the changed top's sign-off, own checks, hand-off views
+  (`make views` still writes release 1.1's) and release run have not run
+  ([runs/change.rst](runs/change.rst)).
+- The duplicates tool finds the same LEF-reading lines in
+  `eco/scripts/check_change.tcl` and `eco/scripts/route_change.tcl`, and
+  in `eco/scripts/change_place.tcl` and the release flow's ECO script.
+  They were left as they are for now.
 - Release 1.2 bench: `status_crossing.sv:91` (the ring-side status copy's
   clear on ring reset) survives a second mutant draw (`--seed 2`), because
   the bench accepts 0 or the core's value on the first read after a ring
