@@ -133,8 +133,12 @@ were left. One of them lies between a routed net and a held clock net
 (``u_ring_node.u_registers.g_tone_word[4].u_gate.gated_clk``), which the
 rounds kept held, so the same marker came back. The script now routes the
 clock net too when the same pair was a marker in the round before, and runs
-six rounds. That version has not run yet. Each round took 4 to 6 minutes
-with its splice and check. The check's box also holds markers on single
+six rounds. In that version's run the markers went 31, 10, 5, 1, 1, 1, with
+125 nets routed. The last marker stayed on ``net5151`` (M2 corner spacing,
+at 12.73, 133.78 um), first against ``_24571_`` and then twice against
+``_24678_``, even in the round that routed both nets of the pair, so the
+router itself leaves this one and more rounds alone will not remove it. Each
+round took 4 to 6 minutes with its splice and check. The check's box also holds markers on single
 nets (end-of-line keep-out and metal spacing) that release 1.1's database
 shows in the same places, which the rounds leave alone.
 
@@ -146,8 +150,9 @@ the spliced DEF's.
 Open
 ----
 
-* The route in rounds has not yet been made clean (two markers left on the
-  identifier change), and the full change (1,011 nets) was not routed yet.
+* The route in rounds has not yet been made clean (one marker left on the
+  identifier change, on ``net5151``), and the full change (1,011 nets) was
+  not routed yet.
   If the rounds cannot be made clean, the fallback is every signal net again
   with the clock nets held, reported as a miss of the change's target.
 * The netlist step's ``eco/frozen.toml`` was generated on run top-19's

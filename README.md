@@ -140,8 +140,8 @@ own checks and the hand-off views).
 - Release 1.2: the held-net route of the change leaves corner-spacing
   violations against held wiring (30 on the identifier change alone), which
   the detailed router does not count. Routing in rounds, each followed by
-  the router's own rule check, took them to 2 in five rounds; the version
-  that also frees a repeating clock partner has not run. The full change is
+  the router's own rule check, took them to 1 in six rounds; the last one
+  stays on one net even when both nets of the pair are routed again. The full change is
   not routed, and the changed top's sign-off, own checks, hand-off views
   (`make views` still writes release 1.1's) and release run have not run
   ([runs/change.rst](runs/change.rst)).
