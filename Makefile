@@ -40,8 +40,7 @@ fi
 endef
 
 .PHONY: all ci signoff views synth-engine place-engine abstract-engine synth-top place-top \
-        cts-engine route-engine cts-top route-top eco-top report-engine report-top records \
-        change-sources change-synth change-top change-layout change-signoff
+        cts-engine route-engine cts-top route-top eco-top report-engine report-top records
 
 all: route-top
 
@@ -137,54 +136,6 @@ report-top:
 	  REPORT_STAGE=$(STAGE) CORNERS=slow
 	$(call picture,aldeburgh_corr)
 
-# Release 1.2 change
-# The change is made on the routed release 1.1 top. eco/ holds the patches
-# and the scripts, the patched copy of the sources and its synthesis live
-# under build/change, and the changed top is the top's variant "change".
-CHANGE = $(BUILD)/change
-CHANGE_SRC = $(CHANGE)/src
-CHANGE_SYNTH = $(CHANGE)/synth/results/asap7/aldeburgh_corr/base
-TOP_CHANGE_RESULTS = $(BUILD)/aldeburgh_corr/results/asap7/aldeburgh_corr/change
-CHANGE_FLOW = $(TOP) FLOW_VARIANT=change CHANGE_SDC=$(CHANGE_SRC)/constraints/aldeburgh_corr_func.sdc \
-  CHANGE_SHIFT_SDC=$(CHANGE_SRC)/constraints/aldeburgh_corr_shift.sdc CHANGE_HOLD_MARGIN=15
-
-change-sources:
-	python3 eco/scripts/sources.py $(CHANGE_SRC)
-
-# The patched RTL is synthesized with the release 1.1 settings.
-change-synth: change-sources $(VIEWS)/corr_engine.lef
-	mkdir -p $(CHANGE)/synth
-	$(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/aldeburgh_corr/config.mk WORK_HOME=$(CHANGE)/synth \
-	  ENGINE_VIEWS=$(VIEWS) VERILOG_FILES="$$(ls $(CHANGE_SRC)/rtl/*.sv | tr '\n' ' ')" \
-	  SDC_FILE=$(CHANGE_SRC)/constraints/aldeburgh_corr_func.sdc synth 2>&1 | tee $(CHANGE)/synth.log
-
-change-top: eco-top change-synth
-	$(MAKE) change-layout
-
-# The change's stages on release 1.1's routed top
-change-layout:
-	mkdir -p $(TOP_CHANGE_RESULTS)
-	CHANGE_BASE_SYNTH=$(TOP_RESULTS)/1_synth.odb CHANGE_SYNTH=$(CHANGE_SYNTH)/1_synth.odb \
-	  CHANGE_START=$(TOP_ECO_RESULTS)/6_final.odb CHANGE_OUT=$(TOP_CHANGE_RESULTS) \
-	  CHANGE_LIBERTY='$(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*' \
-	  openroad -python -no_splash -exit -threads $(TOP_CORES) eco/scripts/change_netlist.py 2>&1 | tee $(CHANGE)/8_1_netlist.log
-	python3 eco/scripts/frozen_table.py $(TOP_CHANGE_RESULTS) $(CHANGE)/frozen.toml
-	diff eco/frozen.toml $(CHANGE)/frozen.toml
-	$(CHANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/scripts/change_place.tcl RUN_LOG_NAME_STEM=8_2_func CHANGE_PASS=func
-	$(CHANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/scripts/change_place.tcl RUN_LOG_NAME_STEM=8_3_shift CHANGE_PASS=shift
-	FLOW_HOME=$(FLOW_HOME) ENGINE_LEF=$(VIEWS)/corr_engine.lef ROUTE_THREADS=$(TOP_CORES) \
-	  bash eco/scripts/route_rounds.sh $(TOP_CHANGE_RESULTS) 2>&1 | tee $(CHANGE)/8_4_route.log
-	cp $(CHANGE_SRC)/constraints/aldeburgh_corr_func.sdc $(TOP_CHANGE_RESULTS)/6_1_fill.sdc
-	$(CHANGE_FLOW) do-6_report do-gds
-	$(MAKE) report-top STAGE=6_final VARIANT=change
-
-change-signoff:
-	status=0; \
-	signoff run signoff/aldeburgh_corr_change.toml || status=1; \
-	TOP_LEVEL=aldeburgh_corr_change OWN_OUT=build/own_change TOP_RESULTS=$(TOP_CHANGE_RESULTS) \
-	  DESIGN=$(CHANGE_SRC)/designs/aldeburgh_corr.json bash scripts/own_checks.sh || status=1; \
-	exit $$status
-
 # Hand-off views
 HANDOFF = $(BUILD)/handoff
 SIGNOFF_OUT = $(BUILD)/signoff
@@ -223,7 +174,6 @@ signoff:
 	signoff run signoff/aldeburgh_corr.toml || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) change-top && $(MAKE) change-signoff || status=1; \
 	exit $$status
 
 # Result tables for a run record

@@ -65,6 +65,9 @@ module config_crossing #(
     end
   end
 
+  // A ring reset withdraws request on its first edge and reloads holding one
+  // ring cycle later, 20 ns on, when the core's synchronizer has long dropped
+  // request_core (three core cycles), so no take meets the reload.
   clock_gate u_holding_gate (
     .clk         (ring_clk),
     .enable      (start),

@@ -1,7 +1,9 @@
 // Copies a status snapshot from the core to the ring side, without pause.
 // The core loads its holding register as it raises request, only once the
 // previous acknowledge has fallen, and keeps it still until acknowledge rises.
-// The ring side captures the snapshot on the synchronized request.
+// The ring side captures the snapshot on the synchronized request. After a
+// core reset the holding register stays still for 127 core cycles, so that a
+// capture on a request that the reset withdrew ends before it reloads.
 module status_crossing #(
   parameter int WIDTH = 117
 ) (
@@ -17,6 +19,7 @@ module status_crossing #(
   logic             request;
   logic             acknowledge_core;
   logic             start;
+  logic [6:0]       settle_count;
   logic             holding_clk;
   logic [WIDTH-1:0] holding;
 
@@ -33,7 +36,17 @@ module status_crossing #(
     .q     (acknowledge_core)
   );
 
-  assign start = !request && !acknowledge_core;
+  // A request that the reset withdraws can still be captured on the ring
+  // side's next three edges, 60 ns at 50 MHz. The count holds start low for
+  // the first 127 core cycles after the reset ends, 106 ns at 1.2 GHz.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      settle_count <= '1;
+    else if (settle_count != '0)
+      settle_count <= settle_count - 7'd1;
+  end
+
+  assign start = !request && !acknowledge_core && (settle_count == '0);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
@@ -44,9 +57,6 @@ module status_crossing #(
       request <= 1'b0;
   end
 
-  // A core reset in mid-transfer can drop request for less than a ring cycle,
-  // and the reload that follows may then meet a capture. That one torn
-  // snapshot lasts until the next transfer, a few ring cycles later.
   clock_gate u_holding_gate (
     .clk         (core_clk),
     .enable      (start),

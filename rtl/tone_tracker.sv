@@ -37,6 +37,7 @@ module tone_tracker (
   logic [31:0] tone_phase [3];
   logic        tone_carry [3];
   logic [31:0] tone_incr;
+  logic [31:0] band_incr;
   logic [16:0] phase_low_sum;
   logic [15:0] phase_high_sum;
   logic        index_carry;
@@ -184,23 +185,24 @@ module tone_tracker (
   end
 
   // Tone phase ring
-  // The increment for the next band is selected a cycle ahead to leave the
-  // 32-bit adder alone in its cycle.
+  // Band 0 advances in the cycle after its pop and reads its increment from
+  // the configuration copy, which a copy taken at the commit pop has reached
+  // by then. The increments of bands 1 and 2 are selected a cycle ahead.
   always_ff @(posedge core_clk) begin
-    if (pop) begin
-      tone_incr <= cfg_tone_incr[31:0];
-    end else if (mix_band == 2'd0) begin
+    if (mix_band == 2'd0) begin
       tone_incr <= cfg_tone_incr[63:32];
     end else begin
       tone_incr <= cfg_tone_incr[95:64];
     end
   end
 
+  assign band_incr = (mix_band == 2'd0) ? cfg_tone_incr[31:0] : tone_incr;
+
   // The carry out of the low half is held and added into the high half on
   // the band's next advance, so the true phase is the stored word plus
   // tone_carry at bit 16. The table index adds it back in.
-  assign phase_low_sum = {1'b0, tone_phase[0][15:0]} + {1'b0, tone_incr[15:0]};
-  assign phase_high_sum = tone_phase[0][31:16] + tone_incr[31:16] + 16'(tone_carry[0]);
+  assign phase_low_sum = {1'b0, tone_phase[0][15:0]} + {1'b0, band_incr[15:0]};
+  assign phase_high_sum = tone_phase[0][31:16] + band_incr[31:16] + 16'(tone_carry[0]);
   assign index_carry = tone_carry[0] && (&tone_phase[0][27:16]);
   assign table_index = tone_phase[0][31:28] + 4'(index_carry);
 

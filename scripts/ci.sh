@@ -21,13 +21,6 @@ engine_sources=$!
 signoff run signoff/aldeburgh_corr.toml --only "$signoff_checks" >"$out/sources_aldeburgh_corr.run" 2>&1 &
 top_sources=$!
 
-# The release 1.2 change's sources: its patches applied to a copy
-python3 eco/scripts/sources.py build/change/src >"$out/change_sources.log" 2>&1
-change_copy=$?
-signoff run signoff/aldeburgh_corr_change.toml --only "$signoff_checks" --out build/ci_change \
-  >"$out/sources_aldeburgh_corr_change.run" 2>&1 &
-change_sources=$!
-
 sources() {
   wait "$1"
   local status=$?
@@ -123,8 +116,6 @@ check fourstate python3 scripts/fourstate_sim.py --build "$out/fourstate"
 # Sign-off on the sources, started at the top
 check sources_corr_engine sources "$engine_sources" corr_engine
 check sources_aldeburgh_corr sources "$top_sources" aldeburgh_corr
-check change_copy test "$change_copy" -eq 0
-check sources_aldeburgh_corr_change sources "$change_sources" aldeburgh_corr_change
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -6,8 +6,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The release 1.2 change runs them on its own top: TOP_LEVEL names its
-# sign-off run, and DESIGN the patched copy's design file.
+# TOP_LEVEL (the sign-off run), TOP_RESULTS and DESIGN let them run on
+# another top, such as a change's.
 top_level=${TOP_LEVEL:-aldeburgh_corr}
 out=${OWN_OUT:-build/own}
 engine_results=build/corr_engine/results/asap7/corr_engine/base
