@@ -68,6 +68,13 @@ module status_crossing #(
     holding <= core_status;
   end
 
+  // Holding still while the ring side can capture it
+  always_ff @(posedge core_clk) begin
+    if (start && !test_mode)
+      assert (!request_ring || acknowledge)
+        else $error("status_crossing: holding reloaded while the ring side can still capture it");
+  end
+
   // Ring side
   sync_2ff u_request_sync (
     .clk   (ring_clk),
