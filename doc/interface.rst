@@ -60,19 +60,25 @@ What a reset of one domain alone does:
        memories (word 0 and word 1 to zero, so every channel is disabled)
        and the core requests a full configuration copy from the ring.
        ``incr_axis_tready`` stays low, and no alignment starts, until both
-       are done.
+       are done. Each lane keeps samples again from the fourth to the
+       seventh rising lane edge after ``core_rst_n`` rises (the fourth or
+       fifth after a reset of 30 ns or more).
    * - ``laneN_rst_n``
      - Resets lane N's elastic buffer as a whole. The core marks the lane down
-       in the cycle in which it sees the lane reset (through its
-       synchronizer), stops popping it, and drops alignment of all three
-       lanes, which discards the block being written. The lane comes back up
-       when both sides are out of reset and both pointers are clear. Other
+       on the second core edge after the lane's second rising edge after the
+       port falls, so lanes reset together go down each on its own. It stops
+       popping the lane and drops alignment of all three lanes, which
+       discards the block being written. The lane comes back up when both
+       sides are out of reset and both pointers are clear, and it keeps
+       samples from the sixth rising lane edge after its port rises. Other
        lanes and the engines keep running.
    * - ``ring_rst_n``
      - Clears the ring frame state and returns every configuration register
        to its reset value. After release the ring node sends the reset values
        to the core with the next configuration copy, which takes effect at an
-       epoch boundary. Frames in flight are lost.
+       epoch boundary. A ring reset withdraws a copy that the core has not
+       taken by the third ring edge after the port falls, and the copy after
+       release carries the reset values. Frames in flight are lost.
 
 Lane ports
 ----------
@@ -114,9 +120,13 @@ that is down takes no part, and no alignment is made without all three lanes
 up. When all three hold a marker, the lanes are aligned: from then on the
 aligner pops all three buffers in the same core cycle, whenever all three hold
 a sample. The popped samples of one pop carry the same sample number ``n`` of
-the same epoch in the three bands. A sample that arrives while its lane's
-buffer holds 16 entries is dropped, so that lane's count no longer matches
-its markers and the next marker costs alignment as below.
+the same epoch in the three bands. The lane side counts an entry as used
+until it sees the core's pop, two to three lane cycles later, and drops a
+sample that arrives while it counts 16. That lane's count then no longer
+matches its markers, and the next marker costs alignment as below. A drop can
+therefore come with 14 entries unread, and while aligned a lane can lead the
+slowest lane by 12 samples without one at any phase of the lane clocks (13 at
+some phases).
 
 While aligned, the aligner counts the samples of the epoch. The pop that
 follows sample 1,023 must carry markers on all three lanes. It commits the
@@ -127,13 +137,15 @@ and the epoch being written is discarded, when:
   early),
 * a marker is missing on any lane at count 1,024 (a lane that slipped late, or
   a lost marker),
-* a lane goes down (lane reset, core reset, or the ``RUN`` bit cleared).
+* a lane goes down (lane reset or core reset), or ``RUN`` is cleared.
 
 After a loss the hunt starts again from the current buffer contents. Every
 loss increments ``ALIGN_LOSS``, and so does a window that runs out during the
-hunt, or a lane that goes down while a marker is held. While any lane is down,
-or before the first configuration copy, the aligner discards the samples of
-the lanes that are up, so a long lane reset counts once.
+hunt, or a lane that goes down or ``RUN`` cleared while a marker is held.
+While any lane is down, ``RUN`` is clear, or before the first configuration
+copy and the clear of the channel-state memories after core reset, the
+aligner discards the samples of the lanes that are up, so a long lane reset
+counts once.
 
 Sample banks and the commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,12 +168,13 @@ Blocks and the sample time base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engines process one block per epoch. The first commit after core reset
-starts block 0 and the time base. After that, a block is due every 12,288
-core cycles after the previous block start. A commit starts a block. When a
-block is due and no commit has come within 128 cycles, a *blank* block starts
-instead, and the next block is due 12,288 cycles after the time the blank one
-was due, so blank blocks keep the epoch cadence. A blank block's samples and
-corrections are zero,
+starts block 0 and the time base. A commit starts a block. A block is due
+12,288 cycles after cycle 0 of a block started by a commit, after the due
+time of a blank block, or after the cycle 0 that a commit in a running
+block's early part would have had (see Where requests meet). When a block is
+due and no commit has come within 128 cycles, a *blank* block starts instead.
+A blank block's cycle 0 comes 128 cycles after its due time, so blank blocks
+keep the epoch cadence. A blank block's samples and corrections are zero,
 and each channel's NCOs and code generator advance by 1,024 samples as in any
 other block, so that phases and stamps keep following real sample time while
 alignment is lost. A channel whose dump period contains a blank block has the
@@ -210,7 +223,12 @@ in units of 2^-16 sample, is
 where the products are signed and exact, ``>>>`` rounds toward minus infinity
 and ``sat16`` clamps to -32768..32767. A scale of 0 leaves a band out.
 Firmware chooses each scale as the timing error per unit of phase for that
-band's tone, weighted for the combination.
+band's tone, weighted for the combination. ``e`` is the time by which the
+group's samples were taken early. For tones at ``f_b`` cycles per sample a
+full correction needs ``f_0*TONE_SCALE_0 + f_1*TONE_SCALE_1 +
+f_2*TONE_SCALE_2 = -32768``, which the scales reach only when the tone
+frequencies add to at least one cycle per sample in magnitude (for example
+-29,127 in each band for tones at +0.375).
 
 The tracker writes ``{ph_2, ph_1, ph_0, e}`` (64 bits, ``e`` in ``[15:0]``) to
 entry ``g`` of correction history set ``s``, where ``s`` is the write set of
@@ -456,12 +474,16 @@ The stamp is the number of the last sample of the block in the time base,
 uncorrected phase, so a correction is never applied twice.
 
 Dump queue 0 takes tile 0 (engines 0 to 2) and queue 1 tile 1 (engines 3
-to 5). Each queue holds 128 beats. A record enters its queue whole, or, when
-fewer than five beats are free, is dropped and counted in ``DUMP_DROPS0`` or
-``DUMP_DROPS1``. Its sequence number is then missing downstream. Within a slot, a queue takes
-its engines' records in engine order. The output sends whole records and
-alternates between the queues whenever both hold one. Otherwise it sends
-from the one that does.
+to 5). Each queue holds 128 beats. The output reads up to three beats ahead
+of the port (the end of the record being sent and the start of the next),
+and those no longer count in their queue. A record enters its queue whole,
+or, when fewer than five beats are free, is dropped and counted in
+``DUMP_DROPS0`` or ``DUMP_DROPS1``. Its sequence number is then missing
+downstream. Within a slot, a queue takes its engines' records in engine
+order. The output sends whole records. It
+chooses the next record's queue when it reads that record's first beat,
+while up to two beats of the record before still wait for the port: the
+other queue if it then holds a whole record, otherwise the same one.
 
 A core reset can cut a record on ``dump_axis``: ``tvalid`` falls without a
 ``tlast``. The processor recognizes this because the stream then delivers more
@@ -591,8 +613,9 @@ Registers
      - ``STATUS``
      - RO
      - 0
-     - ``[2:0]`` lane up, ``[3]`` aligned, ``[4]`` configuration copy
-       pending, ``[5]`` time base started
+     - ``[2:0]`` lane up (its buffer runs, whatever ``RUN``), ``[3]``
+       aligned, ``[4]`` configuration copy pending, ``[5]`` time base
+       started
    * - 0x11
      - ``ALIGN_LOSS``
      - RO
@@ -633,10 +656,14 @@ Registers
        reads 0
 
 The status registers 0x10 to 0x18 (apart from ``STATUS[4]``) are core values,
-copied to the ring side by a handshake that repeats continuously, so a read
-shows a value at most about 1 us old. They are cleared by core reset, and
-read 0 after a ring reset until the next copy arrives. A read takes both
-bytes of a register at once, so a value never tears between its halves.
+copied to the ring side every six ring cycles (120 ns) by a handshake, so a
+read shows a value at most 180 ns old. They are cleared by core reset. The
+ring side shows the values from before a core reset until the first copy
+after it arrives, up to 170 ns after ``core_rst_n`` rises. After a ring reset
+they read 0 for up to 100 ns, and the first copy still holds the core's
+values from the start of the ring reset. The copy after it is current. A
+read takes both bytes of a register at once, so a value never tears between
+its halves.
 
 Alignment loss cause
 ~~~~~~~~~~~~~~~~~~~~
@@ -720,8 +747,10 @@ write during the wait never tears a copy. That write raises a new request once
 the first completes. The core takes a copy at once while not aligned, and at
 the next commit while aligned, so the tone settings never change inside an
 epoch. Clearing ``RUN`` while aligned therefore takes effect at the next
-commit. ``STATUS[4]`` is set while a copy is wanted or in flight, and while
-the core's shadows are invalid.
+commit. While not aligned, and with no other copy in flight, the core takes a
+copy within one ring cycle and three core cycles after the ring edge that
+writes the register. ``STATUS[4]`` is set while a copy is wanted or in
+flight, and while the core's shadows are invalid.
 
 After core reset the shadows are invalid, and the aligner does not start until
 the first copy has arrived.
@@ -775,5 +804,7 @@ Where requests meet
      - a blank block runs
    * - A commit while a block runs (only possible when a lane's markers
        moved)
-     - in the block's last 128 cycles it waits for the block's end;
-       earlier, its epoch is not correlated and the cadence restarts from it
+     - in the block's last 128 cycles it waits for the block's end, and its
+       block's cycle 0 comes two cycles after the running block's last cycle
+       (12,031); earlier, its epoch is not correlated and the cadence
+       restarts two cycles after it
