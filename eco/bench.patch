@@ -943,7 +943,7 @@ index 2f54dd4..5c3440b 100644
      write_config();
      wait_blocks(3);
      close_blocks();
-@@ -1880,21 +2340,28 @@ module aldeburgh_corr_tb;
+@@ -1880,22 +2340,29 @@ module aldeburgh_corr_tb;
    //                the sequencer at every block
    //   reset_sweep  twenty full resets with new lane phases and skews of up to
    //                eight samples, one bank address per epoch sample, each
@@ -972,7 +972,8 @@ index 2f54dd4..5c3440b 100644
 -  //                a buffer absorbs, which run each lane's buffer full in turn
 +  //                a buffer absorbs, which run each lane's buffer full in turn,
 +  //                then each lane stalled while the others run full
-   //   defer        a commit in the last 128 cycles of a blank block
+   //   defer        a commit in the last 128 cycles of a blank block, then
+   //                tone increment copies while aligned, one band at a time
 +  // Every read of ALIGN_CAUSE between two equal reads of ALIGN_LOSS has its
 +  // tag checked against the count.
    task automatic run_test(string name);

@@ -1662,6 +1662,88 @@ module aldeburgh_corr_tb;
     check_drops();
   endtask
 
+  function automatic int block_of_epoch(int epoch);
+    foreach (scoreboard.block_source[k])
+      if (scoreboard.block_source[k] == epoch)
+        return k;
+    return -1;
+  endfunction
+
+  // Tone increments written while aligned, one band per copy: band 0 is moved
+  // off its tone and back, then bands 1 and 2 are moved. Each write lands in
+  // the middle of an epoch, so its copy is taken at that epoch's closing
+  // commit and the next epoch is the first one tracked with it, from the
+  // advance after sample 0.
+  task automatic test_tone_copy();
+    int bands [4] = '{0, 0, 1, 2};
+    int epochs [4];
+    int versions [4];
+    bit [31:0] incr_before [4];
+    bit [31:0] incr_after [4];
+    bit [15:0] high;
+    bit [15:0] value;
+    int epoch;
+    int block;
+    int moved;
+    epoch_data data;
+    epoch_data previous;
+
+    epoch = lane_epoch(0) + 1;
+    foreach (bands[s]) begin
+      wait_lane_index(0, longint'(epoch) * SAMPLES + urange(300, 600));
+      ring_read(REG_STATUS, value);
+      if (value[4])
+        report_error($sformatf("STATUS reads %h before the TONE_INCR_%0d write in epoch %0d", value,
+                               bands[s], epoch));
+
+      incr_before[s] = ring_tone().incr[bands[s]];
+      high = (s == 1) ? incr_before[0][31:16] : incr_before[s][31:16] + 16'ha595;
+      ring_access(2'd1, 6'd0, 8'(3 + 2 * bands[s]), high, value);
+      incr_after[s] = ring_tone().incr[bands[s]];
+      scoreboard.write_tone(ring_tone(), epoch + 1, epoch + 1);
+      versions[s] = scoreboard.tone_versions.size() - 1;
+      epochs[s] = epoch + 1;
+
+      ring_read(REG_STATUS, value);
+      if (!value[4])
+        report_error($sformatf("STATUS reads %h after the TONE_INCR_%0d write while aligned", value,
+                               bands[s]));
+      epoch++;
+    end
+
+    // Blocks through the last copy's epoch
+    wait_block(epochs[3] - scoreboard.offset + 1, 1);
+    close_blocks();
+    ring_read(REG_STATUS, value);
+    if (value[4])
+      report_error($sformatf("STATUS reads %h after the last tone copy", value));
+
+    // Each epoch against its own copy, and that copy must matter
+    foreach (bands[s]) begin
+      block = block_of_epoch(epochs[s]);
+      data = scoreboard.epoch(epochs[s], versions[s]);
+      previous = scoreboard.epoch(epochs[s], versions[s] - 1);
+      moved = 0;
+      for (int g = 0; g < GROUPS; g++)
+        if (data.error[g] != previous.error[g])
+          moved++;
+      $display("tone copy: TONE_INCR_%0d %h to %h for epoch %0d (block %0d), e of groups 0 to 3 %0d %0d %0d %0d, %0d groups moved, %0d records match",
+               bands[s], incr_before[s], incr_after[s], epochs[s], block, $signed(data.error[0]),
+               $signed(data.error[1]), $signed(data.error[2]), $signed(data.error[3]), moved,
+               (block < 0) ? 0 : scoreboard.block_matched[block]);
+      if (block < 0)
+        report_error($sformatf("epoch %0d, the first with TONE_INCR_%0d = %h, was not correlated",
+                               epochs[s], bands[s], incr_after[s]));
+      else if (scoreboard.block_matched[block] != CHANNELS)
+        report_error($sformatf("%0d of %0d records of block %0d match epoch %0d with TONE_INCR_%0d = %h",
+                               scoreboard.block_matched[block], CHANNELS, block, epochs[s], bands[s],
+                               incr_after[s]));
+      if (moved < GROUPS / 2)
+        report_error($sformatf("the TONE_INCR_%0d write moves e in only %0d groups of epoch %0d", bands[s],
+                               moved, epochs[s]));
+    end
+  endtask
+
   // The first and last channel of each tile (entries 0 and 32 of all four
   // channel-state memories), malformed records, words 1 for channels 66 and
   // 127, and a disabled channel. A word 1 past the last channel that is
@@ -1894,7 +1976,8 @@ module aldeburgh_corr_tb;
   //   ring_reset   ring reset alone, a ring write during a pending copy
   //   gaps         lanes that hold single samples back, then holds longer than
   //                a buffer absorbs, which run each lane's buffer full in turn
-  //   defer        a commit in the last 128 cycles of a blank block
+  //   defer        a commit in the last 128 cycles of a blank block, then
+  //                tone increment copies while aligned, one band at a time
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1908,7 +1991,10 @@ module aldeburgh_corr_tb;
       "load_race": test_load_race();
       "ring_reset": test_ring_reset();
       "gaps": test_gaps();
-      "defer": test_defer();
+      "defer": begin
+        test_defer();
+        test_tone_copy();
+      end
       default: report_error({"unknown test ", name});
     endcase
   endtask
