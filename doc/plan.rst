@@ -630,6 +630,11 @@ Alignment loss cause) and sets ``ID`` to 0xA1C1. We make it on the routed
 release 1.1 top, the way a frozen layout is changed, so the release 1.1
 sources and flow still build release 1.1.
 
+The change is deferred behind release 1.1.1, which mends two faults of
+release 1.1 in the RTL and was laid out by a new run. When it is taken up,
+it starts from release 1.1.1's routed top, and the figures below, which come
+from release 1.1's databases, are found again.
+
 The logic sits beside the lane aligner and the ring node. The aligner
 registers its loss conditions beside ``abort`` (11 flops) and keeps three
 dropped-sample flags, the status counters hold the register (14 flops, since
