@@ -94,3 +94,7 @@ export ECO_BRANCH_WINDOW = 10
 # than sign-off's view of the top, because the mean clock arrival that the
 # port budgets count from then includes the engines' registers.
 export VT_SETUP_MARGIN = 30
+
+# Hold swaps after the threshold-voltage step take the final extraction's
+# hold endpoints to the ECO's 5 ps.
+export HOLD_SWAP_MARGIN = 5

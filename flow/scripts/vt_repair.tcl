@@ -11,13 +11,7 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
-proc worst_slack {type} {
-  set slacks {}
-  foreach corner $::env(CORNERS) {
-    lappend slacks [sta::worst_slack $type -scene $corner]
-  }
-  return [tcl::mathfunc::min {*}$slacks]
-}
+source [file join [file dirname [info script]] swap_common.tcl]
 
 # Data path swaps for setup
 # The ECO routes every net again, so the last setup misses only show on the
@@ -25,21 +19,6 @@ proc worst_slack {type} {
 # one at a time. Both flavours share one layout, so the routing stays as it
 # is. A swap is kept only if it raises the path's slack, keeps the worst
 # setup slack, and leaves the worst hold slack where it was or above zero.
-proc endpoint_slack {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports $name]
-  }
-  set slack ""
-  foreach path [find_timing_paths -to $pin -path_delay max] {
-    set value [get_property $path slack]
-    if {$slack eq "" || $value < $slack} {
-      set slack $value
-    }
-  }
-  return $slack
-}
-
 set margin $::env(VT_SETUP_MARGIN)
 set swapped 0
 for {set round 0} {$round < 3 && [worst_slack -max] < $margin} {incr round} {

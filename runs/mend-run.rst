@@ -1,0 +1,162 @@
+Tone increment and status crossing mends (runs top-20 and top-20b)
+==================================================================
+
+Two faults of release 1.1 were mended in the RTL, and the mended design was
+laid out by a new run rather than by a change on release 1.1's layout.
+
+The faults and their tests
+--------------------------
+
+The tone tracker selected band 0's increment on the pop's own edge, so a
+``TONE_INCR_0`` copy taken at a commit reached the shadow on that same edge
+and band 0's first advance of the epoch used the old increment. Band 0 now
+reads its increment from the copy in its own cycle, one cycle after the pop,
+and bands 1 and 2 keep their preselection. The bench's ``defer`` run now
+writes ``TONE_INCR_0`` while aligned (up and back), then ``TONE_INCR_1`` and
+``TONE_INCR_2``, and checks each next epoch's 66 records against the model.
+On the release 1.1 tone tracker it fails, and on the mended one it passes:
+
+.. code-block:: text
+
+   [139977000] ERROR 66 records of block 10 differ in all
+   [150213000] ERROR 66 records of block 11 differ in all
+   tone copy: TONE_INCR_1 ... for epoch 12 (block 12) ... 66 records match
+
+A core reset cleared the status crossing's request and its acknowledge
+synchronizer, so the holding register reloaded on every core edge in reset
+while the ring side could still capture it on the withdrawn request. The
+holding register now stays still for 127 core cycles after the reset ends
+(106 ns, against the 60 ns of the ring side's three edges). An assertion in
+``status_crossing`` fails whenever the holding register loads while the
+ring side's synchronized request is up and not acknowledged. With the
+release 1.1 RTL it failed in the ``reset_sweep`` and ``core_reset`` runs,
+which reset the core in mid-transfer; with the mend the bench passes 19 of
+19. The assertion is in the RTL because the bench may not reach inside the
+design, so the gate-level runs do not carry it.
+
+On the mended sources, coverage is 98.8% of lines and 97.8% of branches, and
+the mutants are caught 27 of 30 and 19 of 20, with the same four survivors as
+release 1.1.
+
+Run top-20
+----------
+
+Run top-20 is ``make signoff`` in a fresh clone of commit 9db128d with an
+empty build folder. It took 3 h 10 min. The engine's RTL did not change,
+and it came out as in run top-19 with ``SIGNOFF PASS`` (setup +42.1 ps,
+hold +15.9 ps, 0.35% drop). The top's base route ended with no violation
+and the flow's setup at -3.9 ps, and the ECO gave +30.0 ps of setup and
+-4.2 ps of hold on its own extraction. The top's sign-off failed two
+checks, and the own checks failed the clock report and flat timing:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.001165 ns (at least 0), g_engine[4].u_engine/xfer_data[9] to
+        u_chan_mgr.g_port[1].u_state_port.xfer_beat[9]$_DFF_P_/D; 2 of 16657 endpoints miss
+   fail drop/VDD: 1.7741 % (at most 1.5), 12.4 mV at clkbuf_leaf_63_core_clk_regs (167.346, 176.85)
+   FAIL clock/core_clk/slow/insertion 352.4 ps limit 350 ps (at u_chan_mgr.g_port[1].u_state_port.word0_addr[4]$_DFF_P_/CLK)
+   FAIL clock/core_clk/slow/skew 85.9 ps limit 80 ps
+   FAIL clock/core_clk/typical/skew 81.1 ps limit 80 ps
+   FAIL clock/core_clk/fast/skew 81.3 ps limit 80 ps
+   FAIL flat/func/fast/hold WNS -0.7 ps limit 0 ps (word0_addr[4]$_DFF_P_/QN to u_state_2.u_macro/addr_in[4])
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - Top-19 (release 1.1)
+     - Top-20
+   * - Setup, SS (ps)
+     - +32.0
+     - +23.2
+   * - Hold, FF, both modes (ps)
+     - +4.3
+     - -1.2
+   * - Flat setup SS, hold FF (ps)
+     - +17.6, +4.3
+     - +15.6, -0.7
+   * - Clock insertion SS / TT / FF (ps)
+     - 339.7 / 286.3 / 260.4
+     - 352.4 / 299.0 / 274.7
+   * - Clock skew SS / TT / FF (ps)
+     - 65.2 / 60.7 / 59.5
+     - 85.9 / 81.1 / 81.3
+   * - Clock slew, TT (ps)
+     - 43.4
+     - 46.4
+   * - IR drop, VDD and VSS
+     - 1.43% and 1.37%
+     - 1.77% and 1.37%
+   * - Power at TT, workload (mW)
+     - 204.1
+     - 204.4
+   * - SLVT share
+     - 8.4%
+     - 8.3%
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+
+Gray pointers (73 items), the scan shift through all 17 chains, the
+four-state reset simulation (13 of 13), the bench and gate-level runs, and
+``record`` (within 2% of the recorded figures at both levels) passed.
+
+Causes
+------
+
+Hold. Both endpoints that sign-off reports have no cell between launch and
+capture: an engine output wired straight to a state port flop, and a state
+port address flop wired straight to a state SRAM. The ECO repairs hold on
+the extraction of its clock pass's route, and the final route left them
+1.2 and 0.7 ps short. The threshold-voltage step's leaf swap, which slows
+the launching leaf of a hold miss, had moved ``clkbuf_leaf_85_core_clk_regs``
+from SLVT to RVT for the address path, and that leaf's registers became the
+latest ``core_clk`` sinks (352.4 ps at SS).
+
+Skew at TT and FF. The latest sink there is the bank SRAM ``u_bank_l1_s0_a``
+(299.0 ps at TT), and the earliest the bank reader's capture registers
+(``captured[10][18]`` at 217.9 ps), 1.1 to 1.3 ps over the limit. No step of
+the flow moves either.
+
+IR drop. Only 20 nodes are over 1.5%, all on one row stub at the top edge,
+in the 16.7 um channel between the SRAMs ``u_bank_l2_s1_b`` and
+``u_bank_l5_s0_a`` (x 153 to 169.7 um). The stub's right end holds the leaf
+buffer ``clkbuf_leaf_63_core_clk_regs`` (BUFx24), a memory clock buffer and
+hold buffers. The next worst spot is 10.7 mV. Run top-19 placed the tree
+differently and had 1.43%. A swap of flavour does not change a clock
+buffer's switching current, so this needs a placement or grid change.
+
+Hold swaps on top-20's database (run top-20b)
+---------------------------------------------
+
+A stage after the threshold-voltage step (``flow/scripts/hold_swap.tcl``,
+one session for shift and then one for the functional mode) swaps cells of
+the hold endpoints under 5 ps to another flavour, which needs no new
+routing: combinational cells and the launching register to a slower one,
+the capturing register to either, and, for an endpoint still under 0 ps,
+the launching leaf slower or the capturing leaf faster. Each swap must raise
+its endpoint's slack and keep the worst hold and setup slack. It ran on
+copies of top-20's ECO database:
+
+.. code-block:: text
+
+   [INFO FLW-0992] shift after: 9 cells swapped, setup 151.8 ps, hold -1.1 ps
+   [INFO FLW-0991] clkbuf_leaf_85_core_clk_regs to BUFx24_ASAP7_75t_L: ...xfer_beat[9]$_DFF_P_/D -1.1 ps to 5.9 ps
+   [INFO FLW-0992] func after: 37 cells swapped, setup 30.0 ps, hold 1.0 ps
+
+Sign-off's slack check on the result passed 36 of 36 items (setup +23.2 ps,
+hold +1.0 ps), and the own clock report, read with that run's parasitics,
+gave an insertion of 349.3 ps at SS (met) and a skew of 82.8, 81.1 and
+81.3 ps (missed). The other checks were not run on it. The stage is now in
+``make eco-top`` after the threshold-voltage step, and no full run has used
+it yet.
+
+What is open
+------------
+
+The IR drop and the skew at all three corners need a new run with a change
+to the tree or the floorplan: the leaf buffers kept out of the row stubs
+between the top SRAMs (or the grid strengthened there), and the bank SRAMs'
+clocks brought closer to the bank reader's registers. The threshold-voltage
+step's leaf swap should also respect the ECO's 345 ps trigger for the
+latest sink.
