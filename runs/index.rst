@@ -395,6 +395,28 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 30,835 placed
      - 53.0%
      - :doc:`clock-closure`
+   * - top-20
+     - aldeburgh_corr
+     - ``make signoff`` in one call from a clean clone of 9db128d (mended tone tracker and status crossing); sign-off figures; hold, IR drop, clock insertion and skew missed
+     - +23.2
+     - 0
+     - -1.2 (FF, both modes)
+     - none
+     - 0
+     - 30,793 placed
+     - 53.0%
+     - :doc:`mend-run`
+   * - top-20b
+     - aldeburgh_corr
+     - top-20's ECO database with the hold swaps; sign-off's slack check and the own clock report only
+     - +23.2
+     - 0
+     - +1.0 (FF, both modes)
+     - none
+     - not run
+     - 30,793 placed
+     - 53.0%
+     - :doc:`mend-run`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the engine
 outlines (eight up to top-10, six from top-11) over the core, as the plan

@@ -15,20 +15,20 @@ two 64-bit AXI4-Streams, and a register ring carries the configuration.
 
 ## Status
 
-Every target of the specification is met in run top-19, one `make
-signoff` in a fresh clone of commit f81b8be with an empty build folder
-(3 h 32 min on 15 cores). Both levels give `SIGNOFF PASS`, and the
-project's own checks pass 10 of 10, the clock report included: the
-`core_clk` insertion across both levels is 339.7 ps at SS against 350 ps,
-and its skew 65.2 ps against 80 ps. The clone was brought forward once, to
-commit 9099e89, while its ECO's clock pass ran. That commit changes only
-`runs/signoff.csv`, the record of figures that sign-off compares with,
-which no flow stage reads; the record had been renewed from run top-18c,
-whose setup (+37.1 ps) was better than the old record by more than its
-tolerance. The RTL is frozen, and the die outline is fixed at 244.035 x
-196.092 um (47,853 um2).
+The released design is release 1.1 (commit 18f0e0d, run top-19), whose
+figures are in the table below: both levels give `SIGNOFF PASS` and every
+own check passes. Two faults of its RTL are mended on main (release 1.1.1,
+in progress): a `TONE_INCR_0` copy taken at a commit was applied from sample
+1, and a core reset could reload the status holding register while the ring
+side captured it. The mended design was laid out in run top-20, one `make
+signoff` in a fresh clone of commit 9db128d with an empty build folder
+(3 h 10 min). There the engine gives `SIGNOFF PASS`, and the top fails
+hold by 1.2 ps at FF and the IR drop on VDD (1.77% against 1.5%), and the
+own clock report misses the insertion at SS (352.4 ps) and the skew (85.9,
+81.1 and 81.3 ps), so release 1.1.1 is not signed off. See the section
+below and [runs/mend-run.rst](runs/mend-run.rst).
 
-## Targets and results
+## Targets and results (release 1.1)
 
 Figures come from sign-off (`signoff run`, extracted parasitics, 5% OCV)
 unless the row names one of the project's own scripts, which read
@@ -73,23 +73,76 @@ and the runs of this table in [runs/clock-closure.rst](runs/clock-closure.rst).
 | Worst paths per mode and corner, IR drop per rail and level | [runs/timing-ir.rst](runs/timing-ir.rst) |
 | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels | `build/handoff/` after `make signoff` (not committed) |
 
-## Release 1.2, in progress
+## Release 1.1.1, in progress
+
+Release 1.1.1 mends two faults of release 1.1 in the RTL and changes nothing
+else (`ID` still reads 0xA1C0):
+
+- The tone tracker's band 0 reads its increment from the configuration copy
+  in its own cycle, so a `TONE_INCR_0` copy taken at a commit applies from
+  the advance after sample 0, as the specification's Tone tracker section
+  requires. The bench's `defer` run writes each band's increment while
+  aligned and checks the next epoch's records against the model. It fails
+  on the release 1.1 tone tracker (66 records of each band 0 epoch wrong).
+- The status crossing keeps its holding register still for 127 core cycles
+  after a core reset, longer than the ring side's synchronizer and capture
+  take at 50 MHz, so every copy the ring side captures is whole. An
+  assertion in the RTL fails if the holding register loads while the ring
+  side can capture it. It fails in the bench's `reset_sweep` and
+  `core_reset` runs on the release 1.1 RTL.
+
+The bench passes 19 of 19 items on the mended RTL, with coverage of 98.8%
+of lines and 97.8% of branches and mutants caught 27 of 30 and 19 of 20 (run
+top-20). The layout was made by a new run, top-20:
+
+| Target | Limit | Run top-20 |
+|---|---|---|
+| Setup at SS, top | met | +23.2 ps |
+| Hold at FF, top, both modes | met | -1.2 ps (2 endpoints), missed |
+| Flat setup and hold, both levels (own script) | met | +15.6 ps, -0.7 ps, missed |
+| Insertion across both levels (own script) | 350 ps | 352.4 ps at SS, 299.0 at TT, 274.7 at FF, missed at SS |
+| Skew across both levels (own script) | 80 ps | 85.9, 81.1 and 81.3 ps, missed |
+| Static IR drop, top | 1.5% | VDD 1.77%, missed; VSS 1.37% |
+| Engine | all | `SIGNOFF PASS`, figures as in run top-19 |
+| DRC, LVS, Gray pointers, scan shift, four-state, SLVT share, bench and gate-level runs | as above | all met (SLVT 8.3%) |
+| Power at TT, workload | none | 204.4 mW |
+
+A stage that swaps cells of the last hold endpoints to another flavour
+(`flow/scripts/hold_swap.tcl`) was added after that run. On copies of
+top-20's database it brought sign-off's hold to +1.0 ps and the insertion to
+349.3 ps, while the skew stayed over 80 ps at all corners (run top-20b). The
+IR drop sits on one row stub between two top-edge SRAMs, where the tree
+placed a leaf buffer, and the skew comes from the bank SRAMs against the
+bank reader's registers. Both need a new run with a change to the tree or
+the floorplan, which has not been made.
+
+## Release 1.2, deferred
 
 Release 1.2 adds the read-only register `ALIGN_CAUSE` at ring address 0x18
 (the cause of the latest loss of alignment, tagged with its `ALIGN_LOSS`
 value) and changes `ID` to 0xA1C1, as a functional change on the routed
-release 1.1 top. The release 1.1 RTL, bench, constraints and flow stay as
-they are. The RTL, bench and constraint changes are patches in `eco/`, which
-`make change-sources` applies to a copy in `build/change/src`, and the change
-itself is a stage of its own (`make change-top`, scripts in `eco/scripts`)
-with its own sign-off configuration (`signoff/aldeburgh_corr_change.toml`).
-It is not released yet. What has run is recorded in
-[runs/change.rst](runs/change.rst): on the patched sources, the bench, coverage
-and mutants pass (bench 19 of 19 items, lines 99.3%, branches 98.3%, mutants
-27 of 30 and 19 of 20); on release 1.1's databases, the netlist and placement
-steps of the full change, and the identifier change alone routed and signed
-off except for 30 corner-spacing markers that the held-net route leaves
-against held wiring. The full change has not been routed or signed off.
+release 1.1 top. It is deferred behind the mends of release 1.1.1 and not
+released. Its patches (RTL, bench and model, constraints) and the change
+stage's scripts stay in `eco/`, with its sign-off configuration
+`signoff/aldeburgh_corr_change.toml`, outside `make signoff` and CI. They
+ran at commit 7cd4f5e, where `make change-sources`, `make change-synth`,
+`make change-top` and `make change-signoff` call them on release 1.1's
+databases. The patches still apply to the current sources (`git apply
+--check`, and the bench patch was brought up to the new test list), but the
+stage has not been run on release 1.1.1's layout. What ran is recorded in
+[runs/change.rst](runs/change.rst): the bench, coverage and mutants on the
+patched sources, and the identifier change alone routed and signed off
+except for corner-spacing markers that the held-net route leaves against
+held wiring (30, and 1 after six rounds of the router's own rule check).
+The full change has not been routed or signed off. Its other open points:
+
+- The duplicates tool finds the same LEF-reading lines in
+  `eco/scripts/check_change.tcl` and `eco/scripts/route_change.tcl`, and
+  in `eco/scripts/change_place.tcl` and the release flow's ECO script.
+- On the patched sources, `status_crossing.sv:91` (the ring-side status
+  copy's clear on ring reset) survives a second mutant draw (`--seed 2`),
+  because the bench accepts 0 or the core's value on the first read after a
+  ring reset.
 
 ## What is in the repository
 
@@ -104,7 +157,7 @@ against held wiring. The full change has not been routed or signed off.
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | design files for `signoff` |
 | `scripts/` | CI, the project's own measurements and the result tables; `scripts/probes/` holds a probe that is not part of the flow |
-| `eco/` | the release 1.2 change: patches of the RTL, bench, model and constraints, the stage's scripts, and the generated `[frozen]` table of its sign-off |
+| `eco/` | the deferred release 1.2 change: patches of the RTL, bench, model and constraints, the stage's scripts, and the generated `[frozen]` table of its sign-off (run at commit 7cd4f5e, not by `make signoff` or CI) |
 | `doc/` | the plan, the interface specification, the design review and the integration notes |
 | `runs/` | run table, run records, result tables and layout pictures |
 
@@ -119,13 +172,11 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on release 1.1's sources and on the release 1.2 patched copy (17 checks, 32 min on commit 9d51bde) |
+| `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on the sources (15 checks, 20 min 17 s on commit 50ac2ff in a fresh clone with an empty HOME) |
 | `make place-engine`, `make place-top` | each level through placement |
 | `make route-engine`, `make route-top` | each level to GDS; a GDS is streamed again only when its final DEF is newer |
-| `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl` in three passes: clock sinks on the routed extraction, functional repair, scan-shift repair and route; then the threshold-voltage step), whose result sign-off reads |
+| `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl` in three passes: clock sinks on the routed extraction, functional repair, scan-shift repair and route; then the threshold-voltage step and the hold swaps), whose result sign-off reads |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level, the project's own checks and result tables (`scripts/own_checks.sh`, logs and tables in `build/own/`) and the hand-off views |
-| `make change-sources`, `make change-synth` | the patched copy of the sources, and its synthesis with the release 1.1 settings |
-| `make change-top`, `make change-signoff` | the release 1.2 change on the routed release 1.1 top (netlist, placement and hold in both modes, held-net route, final report and GDS), and its sign-off and own checks (`build/own_change/`) |
 | `make views` | the hand-off views of both levels in `build/handoff/` |
 | `make records RUN=NAME` | the Gray pointer, reset sweep, and timing and IR tables of a finished `make signoff`, written into `runs/` under the run's name (`scripts/result_tables.py`) |
 | `python3 tests/gen_cases.py` | regenerates the cases under `tests/cases/` |
@@ -133,28 +184,36 @@ as signed off.
 A full `make signoff` took 2 h 35 min (run top-14) and 2 h 14 min (run
 top-15) on 15 cores (engine on 5 threads, top on 8). With the ECO's clock
 pass and its extra route it took 3 h 32 min (run top-19, including the
-own checks and the hand-off views).
+own checks and the hand-off views), and 3 h 10 min in run top-20.
 
 ## Open items
 
-- Release 1.2: the held-net route of the change leaves corner-spacing
-  violations against held wiring (30 on the identifier change alone), which
-  the detailed router does not count. Routing in rounds, each followed by
-  the router's own rule check, took them to 1 in six rounds; the last one
-  stays on one net even when both nets of the pair are routed again. The full change is
-  not routed, and the changed top's sign-off, own checks, hand-off views
-  (`make views` still writes release 1.1's) and release run have not run
-  ([runs/change.rst](runs/change.rst)).
-- The duplicates tool finds the same LEF-reading lines in
-  `eco/scripts/check_change.tcl` and `eco/scripts/route_change.tcl`, and
-  in `eco/scripts/change_place.tcl` and the release flow's ECO script.
-  They were left as they are for now.
-- Release 1.2 bench: `status_crossing.sv:91` (the ring-side status copy's
-  clear on ring reset) survives a second mutant draw (`--seed 2`), because
-  the bench accepts 0 or the core's value on the first read after a ring
-  reset. Other survivors of both draws are in release 1.1 logic and are
-  listed under the mutants item below.
-
+- Release 1.1.1 is not signed off: run top-20 missed hold at FF (-1.2 ps),
+  the VDD drop (1.77%) and the clock insertion and skew, as listed above.
+  The hold swaps were tried only on copies of its database, with sign-off's
+  slack check and the own clock report, and no full run has used them.
+- The threshold-voltage step's leaf swap slowed the leaf of the latest
+  `core_clk` sinks in run top-20 (`clkbuf_leaf_85_core_clk_regs` to RVT,
+  352.4 ps at SS), because it checks timing only and not the ECO's 345 ps
+  trigger.
+- The status crossing's wait after a core reset (127 core cycles, 106 ns)
+  covers the ring side's synchronizer and capture only for a ring clock
+  above about 28 MHz. The specification's 50 MHz is met, and no slower ring
+  clock is checked.
+- The status crossing's assertion watches the ring side's synchronized
+  request in zero-delay RTL simulation. The gate-level runs do not carry it,
+  and no formal proof was made.
+- The block sequencer lets a commit in cycle 126 after a due time meet the
+  blank block's start, and the block runs as blank. With frequency-locked
+  lanes every later commit then lands on the same cycle, so all blocks stay
+  blank until alignment is lost again. A probe of the sequencer alone showed
+  it ([runs/interface-probes.rst](runs/interface-probes.rst)). No test of
+  the project's bench covers it and the RTL is unchanged.
+- The tone increment test checks the history only through the dumps (group
+  63's correction in each record's corrected phase, the others through the
+  sums), changes only the high halves by 0xA595, and does not cover a copy
+  taken at the first pop after realignment or two bands in one copy. No run
+  of the bench saturates the timing error (`tone_tracker.sv:573`).
 - DRT-1231 in the ECO. The incremental detailed route of the ECO found no
   access point on a pin that the edits had not touched (runs top-10 and
   top-12). The cause inside the router was not found, so the ECO routes
@@ -215,4 +274,5 @@ gives the dump queues a clock branch of their own, adds the ECO's clock
 pass judged on every sink, and finishes the style pass over rtl/ and tb/.
 Commit a5a4b02, named as release 1.1 before, landed with the clock
 insertion and skew missed (runs top-18 and top-18b) and is superseded by
-this commit. The open items above are open in the release.
+this commit. The open items above that concern release 1.1's runs are
+open in the release.
