@@ -154,8 +154,12 @@ it yet.
 What is open
 ------------
 
-The IR drop and the skew at all three corners need a new run with a change
-to the tree or the floorplan: the leaf buffers kept out of the row stubs
+On top-20b the latest sinks are the bank SRAM ``u_bank_l1_s0_a`` (349.3 ps
+at SS), whose clock buffer (``BUFx16f``) is SLVT already, and 70 registers
+lie more than 78 ps earlier at SS (34 at TT, 35 at FF), the bank reader's
+``captured[10]`` registers first. A swap of flavour could only raise those
+registers' leaves, and none was tried. The IR drop and the skew at all three
+corners need a new run with a change to the tree or the floorplan: the leaf buffers kept out of the row stubs
 between the top SRAMs (or the grid strengthened there), and the bank SRAMs'
 clocks brought closer to the bank reader's registers. The threshold-voltage
 step's leaf swap should also respect the ECO's 345 ps trigger for the
