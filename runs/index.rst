@@ -417,6 +417,17 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 30,793 placed
      - 53.0%
      - :doc:`mend-run`
+   * - top-20c
+     - aldeburgh_corr
+     - top-20b with the seven leaves of the earliest ``core_clk`` sinks swapped to LVT (one-off script); sign-off's slack check and the own clock report only, both passing
+     - +23.0
+     - 0
+     - +1.0 (FF, both modes)
+     - none
+     - not run
+     - 30,793 placed
+     - 53.0%
+     - :doc:`mend-run`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the engine
 outlines (eight up to top-10, six from top-11) over the core, as the plan

@@ -154,13 +154,38 @@ it yet.
 What is open
 ------------
 
+Leaf swaps for the skew (run top-20c)
+-------------------------------------
+
 On top-20b the latest sinks are the bank SRAM ``u_bank_l1_s0_a`` (349.3 ps
-at SS), whose clock buffer (``BUFx16f``) is SLVT already, and 70 registers
-lie more than 78 ps earlier at SS (34 at TT, 35 at FF), the bank reader's
-``captured[10]`` registers first. A swap of flavour could only raise those
-registers' leaves, and none was tried. The IR drop and the skew at all three
-corners need a new run with a change to the tree or the floorplan: the leaf buffers kept out of the row stubs
-between the top SRAMs (or the grid strengthened there), and the bank SRAMs'
-clocks brought closer to the bank reader's registers. The threshold-voltage
+at SS), whose clock buffer (``BUFx16f``) is SLVT already, and 115 registers
+lie within 77 ps of it or less at SS, the bank reader's ``captured[10]``
+registers first. A one-off script (not in the repository) swapped the seven
+leaf buffers that clock them from SLVT to LVT on a copy of top-20b's
+database, each kept only if the functional setup and hold on the flow's
+extraction stayed where they were, and all seven were kept
+(``clkbuf_leaf_69`` to ``clkbuf_leaf_76``). With sign-off's parasitics of
+top-20b, which a swap of flavour does not change, the own clock report then
+passed 30 of 30:
+
+.. code-block:: text
+
+   PASS clock/core_clk/slow/insertion 349.3 ps limit 350 ps (at u_bank_l1_s0_a.u_macro/wclk)
+   PASS clock/core_clk/slow/skew 78.1 ps limit 80 ps
+   PASS clock/core_clk/typical/skew 78.1 ps limit 80 ps
+   PASS clock/core_clk/fast/skew 79.7 ps limit 80 ps
+
+Sign-off's slack check on that database passed 36 of 36 (setup +23.0 ps,
+hold +1.0 ps). No other check was run on it, and the margins are thin
+(0.7 ps of insertion and 0.3 ps of skew at FF).
+
+What is open
+------------
+
+On top-20's layout, swaps alone thus meet timing and the clock report, and
+only the IR drop is left. The leaf swap for the earliest sinks is not yet a
+stage of the flow. The IR drop needs a new run with a change to the tree or
+the floorplan: the leaf buffers kept out of the row stubs
+between the top SRAMs, or the grid strengthened there. The threshold-voltage
 step's leaf swap should also respect the ECO's 345 ps trigger for the
 latest sink.

@@ -110,11 +110,14 @@ top-20). The layout was made by a new run, top-20:
 A stage that swaps cells of the last hold endpoints to another flavour
 (`flow/scripts/hold_swap.tcl`) was added after that run. On copies of
 top-20's database it brought sign-off's hold to +1.0 ps and the insertion to
-349.3 ps, while the skew stayed over 80 ps at all corners (run top-20b). The
-IR drop sits on one row stub between two top-edge SRAMs, where the tree
-placed a leaf buffer, and the skew comes from the bank SRAMs against the
-bank reader's registers. Both need a new run with a change to the tree or
-the floorplan, which has not been made.
+349.3 ps, while the skew stayed over 80 ps at all corners (run top-20b).
+Swapping the seven leaves of the earliest registers to LVT, by a one-off
+script, then passed the own clock report (skew 78.1, 78.1 and 79.7 ps) and
+sign-off's slack check (run top-20c), so on this layout only the IR drop is
+left. It sits on one row stub between two top-edge SRAMs, where the tree
+placed a leaf buffer, and needs a new run with a change to the tree or the
+floorplan, which has not been made. The leaf swap for the skew is not yet a
+stage of the flow.
 
 ## Release 1.2, deferred
 
@@ -190,8 +193,10 @@ own checks and the hand-off views), and 3 h 10 min in run top-20.
 
 - Release 1.1.1 is not signed off: run top-20 missed hold at FF (-1.2 ps),
   the VDD drop (1.77%) and the clock insertion and skew, as listed above.
-  The hold swaps were tried only on copies of its database, with sign-off's
-  slack check and the own clock report, and no full run has used them.
+  The hold swaps and the leaf swaps for the skew were tried only on copies
+  of its database, with sign-off's slack check and the own clock report, and
+  no full run has used them. The leaf swaps are a one-off script, and the
+  margins they left are thin (0.7 ps of insertion and 0.3 ps of skew).
 - The threshold-voltage step's leaf swap slowed the leaf of the latest
   `core_clk` sinks in run top-20 (`clkbuf_leaf_85_core_clk_regs` to RVT,
   352.4 ps at SS), because it checks timing only and not the ECO's 345 ps
