@@ -159,9 +159,9 @@ Leaf swaps for the skew (run top-20c)
 
 On top-20b the latest sinks are the bank SRAM ``u_bank_l1_s0_a`` (349.3 ps
 at SS), whose clock buffer (``BUFx16f``) is SLVT already, and 115 registers
-lie within 77 ps of it or less at SS, the bank reader's ``captured[10]``
-registers first. A one-off script (not in the repository) swapped the seven
-leaf buffers that clock them from SLVT to LVT on a copy of top-20b's
+lie more than 77 ps earlier at SS, the bank reader's ``captured[10]``
+registers first. A probe (``scripts/probes/early_leaves.tcl``, not in the
+flow) swapped the seven leaf buffers that clock them from SLVT to LVT on a copy of top-20b's
 database, each kept only if the functional setup and hold on the flow's
 extraction stayed where they were, and all seven were kept
 (``clkbuf_leaf_69`` to ``clkbuf_leaf_76``). With sign-off's parasitics of
@@ -183,8 +183,8 @@ What is open
 ------------
 
 On top-20's layout, swaps alone thus meet timing and the clock report, and
-only the IR drop is left. The leaf swap for the earliest sinks is not yet a
-stage of the flow. The IR drop needs a new run with a change to the tree or
+only the IR drop is left. The leaf swap for the earliest sinks is a probe,
+not yet a stage of the flow. The IR drop needs a new run with a change to the tree or
 the floorplan: the leaf buffers kept out of the row stubs
 between the top SRAMs, or the grid strengthened there. The threshold-voltage
 step's leaf swap should also respect the ECO's 345 ps trigger for the

@@ -111,8 +111,8 @@ A stage that swaps cells of the last hold endpoints to another flavour
 (`flow/scripts/hold_swap.tcl`) was added after that run. On copies of
 top-20's database it brought sign-off's hold to +1.0 ps and the insertion to
 349.3 ps, while the skew stayed over 80 ps at all corners (run top-20b).
-Swapping the seven leaves of the earliest registers to LVT, by a one-off
-script, then passed the own clock report (skew 78.1, 78.1 and 79.7 ps) and
+Swapping the seven leaves of the earliest registers to LVT, by a probe
+script (`scripts/probes/early_leaves.tcl`), then passed the own clock report (skew 78.1, 78.1 and 79.7 ps) and
 sign-off's slack check (run top-20c), so on this layout only the IR drop is
 left. It sits on one row stub between two top-edge SRAMs, where the tree
 placed a leaf buffer, and needs a new run with a change to the tree or the
@@ -159,7 +159,7 @@ The full change has not been routed or signed off. Its other open points:
 | `flow/` | ORFS configuration and hook scripts for both levels |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | design files for `signoff` |
-| `scripts/` | CI, the project's own measurements and the result tables; `scripts/probes/` holds a probe that is not part of the flow |
+| `scripts/` | CI, the project's own measurements and the result tables; `scripts/probes/` holds probes that are not part of the flow |
 | `eco/` | the deferred release 1.2 change: patches of the RTL, bench, model and constraints, the stage's scripts, and the generated `[frozen]` table of its sign-off (run at commit 7cd4f5e, not by `make signoff` or CI) |
 | `doc/` | the plan, the interface specification, the design review and the integration notes |
 | `runs/` | run table, run records, result tables and layout pictures |
@@ -195,7 +195,7 @@ own checks and the hand-off views), and 3 h 10 min in run top-20.
   the VDD drop (1.77%) and the clock insertion and skew, as listed above.
   The hold swaps and the leaf swaps for the skew were tried only on copies
   of its database, with sign-off's slack check and the own clock report, and
-  no full run has used them. The leaf swaps are a one-off script, and the
+  no full run has used them. The leaf swaps are a probe, not a flow stage, and the
   margins they left are thin (0.7 ps of insertion and 0.3 ps of skew).
 - The threshold-voltage step's leaf swap slowed the leaf of the latest
   `core_clk` sinks in run top-20 (`clkbuf_leaf_85_core_clk_regs` to RVT,
