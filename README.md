@@ -197,6 +197,10 @@ own checks and the hand-off views), and 3 h 10 min in run top-20.
   of its database, with sign-off's slack check and the own clock report, and
   no full run has used them. The leaf swaps are a probe, not a flow stage, and the
   margins they left are thin (0.7 ps of insertion and 0.3 ps of skew).
+- The duplicates tool finds the same session start (final database, SDC
+  and extraction read in) in `flow/scripts/vt_repair.tcl`,
+  `flow/scripts/hold_swap.tcl` and `scripts/probes/early_leaves.tcl`. It
+  was left as plain tool commands in each.
 - The threshold-voltage step's leaf swap slowed the leaf of the latest
   `core_clk` sinks in run top-20 (`clkbuf_leaf_85_core_clk_regs` to RVT,
   352.4 ps at SS), because it checks timing only and not the ECO's 345 ps
