@@ -128,6 +128,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_2_eco_shift ECO_PASS=shift
 	$(TOP) FLOW_VARIANT=eco do-6_report
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_repair.tcl RUN_LOG_NAME_STEM=7_3_vt_repair
+	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_window.tcl RUN_LOG_NAME_STEM=7_6_clock_window
 	$(TOP) FLOW_VARIANT=eco do-6_report
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_swap.tcl RUN_LOG_NAME_STEM=7_4_hold_shift HOLD_MODE=shift
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_swap.tcl RUN_LOG_NAME_STEM=7_5_hold_func HOLD_MODE=func

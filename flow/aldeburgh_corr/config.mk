@@ -61,6 +61,9 @@ export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 30
 export CLOCK_TRUNK = core_clk 110 0
 export PRE_CTS_TCL = $(STEPS)/memory_clocks.tcl
+# Clock buffers end at most 1 um past the last via stack of their rails, so
+# that none stands on a row end fed from one side (supply_feeds.tcl).
+export SUPPLY_FEED_REACH = 1.0
 # The dump queues on the east edge get a branch of their own from the trunk's
 # end (post_cts.tcl).
 export MEMORY_BRANCH = u_chan_mgr.u_queue_*
@@ -98,3 +101,8 @@ export VT_SETUP_MARGIN = 30
 # Hold swaps after the threshold-voltage step take the final extraction's
 # hold endpoints to the ECO's 5 ps.
 export HOLD_SWAP_MARGIN = 5
+
+# The clock window step then takes the spread of core_clk arrivals over both
+# levels, on the flow's extraction, to within 75 ps at each corner, 5 ps
+# inside the 80 ps skew limit (clock_window.tcl).
+export CLOCK_WINDOW = 75

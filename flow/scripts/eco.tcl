@@ -56,6 +56,10 @@ if {$pass eq "clock"} {
   remove_fillers
   global_route -start_incremental
   source [file join [file dirname [info script]] eco_clock.tcl]
+  if {[env_var_exists_and_non_empty SUPPLY_FEED_REACH]} {
+    source [file join [file dirname [info script]] supply_feeds.tcl]
+    move_to_feeds [lmap inst [clock_buffers] { expr {[dict exists $masters [$inst getName]] ? [continue] : $inst} }]
+  }
 
   # Only the new buffers are legalized, a site clear on either side.
   set unchanged {}

@@ -1,28 +1,17 @@
 # Hold by threshold voltage on the routed top
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] swap_common.tcl]
 
 # One session holds one mode. The shift session reads the final database
 # and the functional session reads the shift session's result, so the
 # functional setup check comes last.
 set mode $::env(HOLD_MODE)
 if {$mode eq "shift"} {
-  read_db $::env(RESULTS_DIR)/6_final.odb
   set ::clock_tree_built 1
-  read_sdc $::env(SHIFT_SDC)
+  open_final 6_final.odb $::env(SHIFT_SDC)
 } else {
-  read_db $::env(RESULTS_DIR)/6_1_fill.odb
-  read_sdc $::env(RESULTS_DIR)/6_final.sdc
+  open_final 6_1_fill.odb $::env(RESULTS_DIR)/6_final.sdc
 }
-source $::env(LAYER_PARASITICS_FILE)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-set_propagated_clock [all_clocks]
-
-source [file join [file dirname [info script]] swap_common.tcl]
 
 # Hold swaps
 # The ECO repairs hold on the extraction of its clock pass's route, and the
@@ -33,8 +22,9 @@ source [file join [file dirname [info script]] swap_common.tcl]
 # still under 0 ps, the leaf buffers, the launching one slower and the
 # capturing one faster, since a leaf moves every register on it. A swap is
 # kept only if it raises the endpoint's hold slack, leaves the worst hold
-# slack where it was or above zero, and keeps the worst setup slack at the
-# margin or where it was.
+# slack where it was or above zero, keeps the worst setup slack at the
+# margin or where it was, and leaves a leaf's sinks within the ECO's trigger
+# for late sinks.
 set margin $::env(HOLD_SWAP_MARGIN)
 set setup_margin $::env(VT_SETUP_MARGIN)
 set slower {SL {R L} L {R}}
@@ -124,9 +114,10 @@ foreach entry $endpoints {
       set before [endpoint_slack $end min]
       set setup [worst_slack -max]
       set hold [worst_slack -min]
+      set late [latest_driven $cell]
       replace_cell $cell $twin
       if {[endpoint_slack $end min] > $before && [worst_slack -min] >= min($hold, 0)
-          && [worst_slack -max] >= min($setup, $setup_margin)} {
+          && [worst_slack -max] >= min($setup, $setup_margin) && [late_ok $cell $late]} {
         utl::info FLW 991 [format "%s to %s: %s %.1f ps to %.1f ps, worst setup %.1f ps" $name $twin $end \
           $before [endpoint_slack $end min] [worst_slack -max]]
         incr swapped

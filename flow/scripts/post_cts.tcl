@@ -482,6 +482,13 @@ if {[info exists far_pins] && [llength $far_pins] > 0} {
     $stages [$trunk_buffer getName] $late [join [dict keys $memories] ", "] $median]
 }
 
+# Clock buffers onto fed rows (supply_feeds.tcl), before the legalization
+# below
+if {[env_var_exists_and_non_empty SUPPLY_FEED_REACH]} {
+  source [file join [file dirname $::env(POST_CTS_TCL)] supply_feeds.tcl]
+  move_to_feeds [clock_buffers]
+}
+
 # Port budgets count from the clock's mean arrival, which the SDC can find
 # only once the tree exists, so the SDC is read again before the repair.
 set ::clock_tree_built 1
@@ -489,4 +496,9 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+# Legalization can put a clock buffer back on a row end, so the move is made
+# once more and legalized again.
+if {[env_var_exists_and_non_empty SUPPLY_FEED_REACH] && [move_to_feeds [clock_buffers]] > 0} {
+  detailed_placement
+}
 check_placement -verbose

@@ -1,17 +1,7 @@
 # Setup and hold by threshold voltage
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(RESULTS_DIR)/6_final.sdc
-source $::env(LAYER_PARASITICS_FILE)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-set_propagated_clock [all_clocks]
-
 source [file join [file dirname [info script]] swap_common.tcl]
+open_final 6_final.odb $::env(RESULTS_DIR)/6_final.sdc
 
 # Data path swaps for setup
 # The ECO routes every net again, so the last setup misses only show on the
@@ -73,7 +63,9 @@ proc worst {} {
 # 50 ps hold the estimates get slightly wrong. The leaf buffer that clocks the
 # launching register is swapped from SLVT to RVT, which launches it a few ps
 # later. Both flavours share one layout, so the routing stays as it is. A swap
-# is kept only if it raises the worst setup or hold slack over both corners.
+# is kept only if it raises the worst setup or hold slack over both corners
+# and leaves the leaf's sinks within the ECO's trigger for late sinks (in run
+# top-20 a leaf swap took its sinks to 352.4 ps at SS).
 # Path objects do not survive a swap, so the launching registers are first
 # taken down by name.
 set swapped 0
@@ -101,8 +93,9 @@ foreach name [lsort -unique $registers] {
     continue
   }
   set before [worst]
+  set late [latest_driven $leaf]
   replace_cell $leaf [string map {_SL _R} $master]
-  if {[worst] > $before} {
+  if {[worst] > $before && [late_ok $leaf $late]} {
     utl::info FLW 987 [format "%s to RVT: worst slack %.1f ps to %.1f ps" [get_full_name $leaf] $before [worst]]
     incr swapped
   } else {
