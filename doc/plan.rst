@@ -476,6 +476,14 @@ The block may lose 2% of the supply per rail. The engines take 0.5% and the
 top 1.5%, because their drops add. At 0.7 V that is 3.5 mV inside an engine
 and 10.5 mV at the top.
 
+The top's rails are fed from the M5 straps by via stacks every 5.4 um. Where
+a row ends at a macro, the macro's own straps do not reach the rails, so the
+last stretch of the row, up to 5.4 um, is fed from one side only. A clock
+buffer switches every cycle and draws more current than any other cell, and
+one placed there cost 12.4 mV in run top-20. The tree step therefore moves
+every clock buffer to within 1 um of the last via stack of its rails, and
+the ECO's clock pass does the same for the buffers it adds.
+
 Floorplan
 ---------
 

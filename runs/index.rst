@@ -419,7 +419,7 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - :doc:`mend-run`
    * - top-20c
      - aldeburgh_corr
-     - top-20b with the seven leaves of the earliest ``core_clk`` sinks swapped to LVT (``scripts/probes/early_leaves.tcl``); sign-off's slack check and the own clock report only, both passing
+     - top-20b with the seven leaves of the earliest ``core_clk`` sinks swapped to LVT (``scripts/probes/early_leaves.tcl`` at commit 9d1d697); sign-off's slack check and the own clock report only, both passing
      - +23.0
      - 0
      - +1.0 (FF, both modes)

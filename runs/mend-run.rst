@@ -1,5 +1,5 @@
-Tone increment and status crossing mends (runs top-20 and top-20b)
-==================================================================
+Tone increment and status crossing mends (runs top-20 to top-21)
+================================================================
 
 Two faults of release 1.1 were mended in the RTL, and the mended design was
 laid out by a new run rather than by a change on release 1.1's layout.
@@ -118,11 +118,18 @@ Skew at TT and FF. The latest sink there is the bank SRAM ``u_bank_l1_s0_a``
 (``captured[10][18]`` at 217.9 ps), 1.1 to 1.3 ps over the limit. No step of
 the flow moves either.
 
-IR drop. Only 20 nodes are over 1.5%, all on one row stub at the top edge,
-in the 16.7 um channel between the SRAMs ``u_bank_l2_s1_b`` and
-``u_bank_l5_s0_a`` (x 153 to 169.7 um). The stub's right end holds the leaf
-buffer ``clkbuf_leaf_63_core_clk_regs`` (BUFx24), a memory clock buffer and
-hold buffers. The next worst spot is 10.7 mV. Run top-19 placed the tree
+IR drop. 20 nodes are over 1.5%, at two row ends beside macros: 14 at the
+right end of a row stub at the top edge, in the 16.7 um channel between the
+SRAMs ``u_bank_l2_s1_b`` and ``u_bank_l5_s0_a`` (x 153 to 169.7 um), which
+holds the leaf buffer ``clkbuf_leaf_63_core_clk_regs`` (BUFx24, 12.4 mV), a
+memory clock buffer and hold buffers; and 6 at the right end of a row beside
+``u_state_0``, at the branch buffer ``clkbuf_4_1_0_core_clk_regs`` (10.7 mV,
+1.53%). The rails are fed from the M5 straps by via stacks every 5.4 um.
+Where a row ends at a macro, the macro's own straps do not reach the rails,
+so the last stretch, up to 5.4 um long, is fed from one side: the leaf at
+the stub's end stood 2.7 um past the last stack, and the branch buffer
+4.5 um. Read on the routed database, 68 of the top's 352 clock buffers
+stood past the last stack of their row. Run top-19 placed the tree
 differently and had 1.43%. A swap of flavour does not change a clock
 buffer's switching current, so this needs a placement or grid change.
 
@@ -160,13 +167,13 @@ Leaf swaps for the skew (run top-20c)
 On top-20b the latest sinks are the bank SRAM ``u_bank_l1_s0_a`` (349.3 ps
 at SS), whose clock buffer (``BUFx16f``) is SLVT already, and 115 registers
 lie more than 77 ps earlier at SS, the bank reader's ``captured[10]``
-registers first. A probe (``scripts/probes/early_leaves.tcl``, not in the
-flow) swapped the seven leaf buffers that clock them from SLVT to LVT on a copy of top-20b's
-database, each kept only if the functional setup and hold on the flow's
-extraction stayed where they were, and all seven were kept
-(``clkbuf_leaf_69`` to ``clkbuf_leaf_76``). With sign-off's parasitics of
-top-20b, which a swap of flavour does not change, the own clock report then
-passed 30 of 30:
+registers first. A probe (``scripts/probes/early_leaves.tcl`` at commit
+9d1d697, not in the flow) swapped the seven leaf buffers that clock them
+from SLVT to LVT on a copy of top-20b's database, each kept only if the
+functional setup and hold on the flow's extraction stayed where they were,
+and all seven were kept (``clkbuf_leaf_69`` to ``clkbuf_leaf_76``). With
+sign-off's parasitics of top-20b, which a swap of flavour does not change,
+the own clock report then passed 30 of 30:
 
 .. code-block:: text
 
@@ -179,13 +186,28 @@ Sign-off's slack check on that database passed 36 of 36 (setup +23.0 ps,
 hold +1.0 ps). No other check was run on it, and the margins are thin
 (0.7 ps of insertion and 0.3 ps of skew at FF).
 
-What is open
-------------
-
 On top-20's layout, swaps alone thus meet timing and the clock report, and
-only the IR drop is left. The leaf swap for the earliest sinks is a probe,
-not yet a stage of the flow. The IR drop needs a new run with a change to the tree or
-the floorplan: the leaf buffers kept out of the row stubs
-between the top SRAMs, or the grid strengthened there. The threshold-voltage
-step's leaf swap should also respect the ECO's 345 ps trigger for the
-latest sink.
+only the IR drop is left.
+
+Flow changes for the next run (commit 488a1ea)
+----------------------------------------------
+
+- Clock buffers off one-side-fed row ends (``flow/scripts/supply_feeds.tcl``).
+  The tree step moves each clock buffer along its row until it ends within
+  1 um (``SUPPLY_FEED_REACH``) of the last via stack of both its rails, before
+  and again after its legalization, and the ECO's clock pass does the same
+  for its new buffers. A trial of the tree step on top-20's placement moved
+  59 buffers before the legalization and 30 after it, and left one 0.2 um
+  past its bound, which a rounding fix of the same commit covers.
+- A clock window stage (``flow/scripts/clock_window.tcl``) after the
+  threshold-voltage step, in place of the probe: a leaf of a ``core_clk``
+  sink later than 345 ps at the slow corner goes to SLVT, and leaves of
+  sinks more than 75 ps before the latest go one flavour slower (SLVT to LVT,
+  then LVT to RVT), each kept only if setup, hold and the latest arrival at
+  each corner hold. On top-20b's database the stage read the spread as the
+  own clock report had (82.8 ps slow, 81.3 ps fast, engine trees counted as
+  the ECO counts them) and took it to 73.8 and 76.4 ps with 14 swaps,
+  setup +30.0 ps and hold +1.0 ps on the flow's extraction unchanged. The
+  own clock report was not run on that trial.
+- The threshold-voltage step's and the hold stage's leaf swaps now keep a
+  leaf's sinks within the 345 ps trigger.

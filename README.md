@@ -178,7 +178,7 @@ as signed off.
 | `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on the sources (15 checks, 16 min 50 s on commit 2bfc48c in a fresh clone with an empty HOME) |
 | `make place-engine`, `make place-top` | each level through placement |
 | `make route-engine`, `make route-top` | each level to GDS; a GDS is streamed again only when its final DEF is newer |
-| `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl` in three passes: clock sinks on the routed extraction, functional repair, scan-shift repair and route; then the threshold-voltage step and the hold swaps), whose result sign-off reads |
+| `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl` in three passes: clock sinks on the routed extraction, functional repair, scan-shift repair and route; then the threshold-voltage step, the clock window step and the hold swaps), whose result sign-off reads |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level, the project's own checks and result tables (`scripts/own_checks.sh`, logs and tables in `build/own/`) and the hand-off views |
 | `make views` | the hand-off views of both levels in `build/handoff/` |
 | `make records RUN=NAME` | the Gray pointer, reset sweep, and timing and IR tables of a finished `make signoff`, written into `runs/` under the run's name (`scripts/result_tables.py`) |
@@ -197,14 +197,6 @@ own checks and the hand-off views), and 3 h 10 min in run top-20.
   of its database, with sign-off's slack check and the own clock report, and
   no full run has used them. The leaf swaps are a probe, not a flow stage, and the
   margins they left are thin (0.7 ps of insertion and 0.3 ps of skew).
-- The duplicates tool finds the same session start (final database, SDC
-  and extraction read in) in `flow/scripts/vt_repair.tcl`,
-  `flow/scripts/hold_swap.tcl` and `scripts/probes/early_leaves.tcl`. It
-  was left as plain tool commands in each.
-- The threshold-voltage step's leaf swap slowed the leaf of the latest
-  `core_clk` sinks in run top-20 (`clkbuf_leaf_85_core_clk_regs` to RVT,
-  352.4 ps at SS), because it checks timing only and not the ECO's 345 ps
-  trigger.
 - The status crossing's wait after a core reset (127 core cycles, 106 ns)
   covers the ring side's synchronizer and capture only for a ring clock
   above about 28 MHz. The specification's 50 MHz is met, and no slower ring
