@@ -76,6 +76,9 @@ if {$pass eq "clock"} {
     set_placement_padding -instances [get_cells $changed] -left 1 -right 1
   }
   detailed_placement
+  if {[env_var_exists_and_non_empty SUPPLY_FEED_REACH]} {
+    settle_clock_buffers $masters
+  }
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }
@@ -242,6 +245,11 @@ if {[llength $changed] > 0} {
   set_placement_padding -instances [get_cells $changed] -left 1 -right 1
 }
 detailed_placement
+# New clock buffers off one-side-fed row ends (supply_feeds.tcl)
+if {[env_var_exists_and_non_empty SUPPLY_FEED_REACH]} {
+  source [file join [file dirname [info script]] supply_feeds.tcl]
+  settle_clock_buffers $masters
+}
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }

@@ -136,3 +136,16 @@ proc clock_buffers {} {
   }
   return $found
 }
+
+# Clock buffers that are not in the dict given, after a legalization. The
+# legalizer can put a moved buffer back on a row end, so the move and the
+# legalization are repeated up to three times.
+proc settle_clock_buffers {known} {
+  for {set round 0} {$round < 3} {incr round} {
+    set added [lmap inst [clock_buffers] { expr {[dict exists $known [$inst getName]] ? [continue] : $inst} }]
+    if {[move_to_feeds $added] == 0} {
+      break
+    }
+    detailed_placement
+  }
+}
