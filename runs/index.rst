@@ -428,6 +428,28 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 30,793 placed
      - 53.0%
      - :doc:`mend-run`
+   * - top-21
+     - aldeburgh_corr
+     - ``make signoff`` in one call from a clean clone of 488a1ea (clock buffers kept off one-side-fed row ends, clock window stage); every check but ``record`` passes (cell area 2.02% over the recorded figure)
+     - +32.0
+     - 0
+     - +5.9 (FF, both modes)
+     - none
+     - 0
+     - 40,633 final (sign-off's count, trees and hold buffers included)
+     - 56.2% final
+     - :doc:`mend-run`
+   * - top-21b
+     - aldeburgh_corr
+     - ``make signoff`` at 27fe920 (ECO's new clock buffers settled after legalization), with top-21's build up to the base route copied in and the ECO and sign-off run again; every check but ``record`` passes (cell area 2.02% over the recorded figure); IR 1.43%, own clock report 333.4 ps and 69.6 ps at SS
+     - +31.5
+     - 0
+     - +5.4 (FF, both modes)
+     - none
+     - 0
+     - 40,631 final (sign-off's count, trees and hold buffers included)
+     - 56.2% final
+     - :doc:`mend-run`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the engine
 outlines (eight up to top-10, six from top-11) over the core, as the plan

@@ -211,3 +211,87 @@ Flow changes for the next run (commit 488a1ea)
   own clock report was not run on that trial.
 - The threshold-voltage step's and the hold stage's leaf swaps now keep a
   leaf's sinks within the 345 ps trigger.
+
+Runs top-21 and top-21b
+-----------------------
+
+Run top-21 is ``make signoff`` in a fresh clone of commit 488a1ea with an
+empty build folder (3 h 5 min). The engine gives ``SIGNOFF PASS`` as in
+run top-19. At the top, the tree step moved 56 clock buffers before its
+legalization and 8 after it. Global routing had no overflow, and the base
+route's setup was +0.5 ps on the flow's extraction. After the ECO the
+clock window step found the spread already inside 75 ps (69.6 ps slow,
+62.5 ps fast) and made no swap, and the hold stage had nothing left to do.
+
+Read on top-21's ECO database, three of the ECO's own buffers still stood
+on row ends (``eco_branch_0`` and ``eco_branch_1`` of the clock pass, which
+its legalization had moved back, and ``eco_clock_2`` of the functional
+pass's slew splits). Commit 27fe920 moves the buffers each pass adds once
+more after its legalization. Run top-21b is ``make signoff`` at 27fe920 in a
+clone that holds top-21's build up to the top's base route, copied with its
+dates, so that only the ECO, the reports, sign-off, the own checks and the
+views ran again (1 h 44 min). The commits differ before the ECO only by an
+added procedure in ``supply_feeds.tcl`` that the tree step does not call.
+In top-21b one ECO buffer, ``eco_branch_0``, still ends 1.8 um past its
+bound after the pass's three rounds, and ``clkbuf_4_13_0`` of the tree
+0.2 um.
+
+Both runs pass every check of sign-off at the top except ``record``:
+
+.. code-block:: text
+
+   fail cell_area_um2: 5551.7, recorded as 5441.8 (within 109)
+   SIGNOFF FAIL aldeburgh_corr (not signed off): 28 passed; failed: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - Top-20
+     - Top-21
+     - Top-21b
+   * - Setup, SS (ps)
+     - +23.2
+     - +32.0
+     - +31.5
+   * - Hold, FF, both modes (ps)
+     - -1.2
+     - +5.9
+     - +5.4
+   * - Flat setup SS, hold FF (ps)
+     - +15.6, -0.7
+     - not read
+     - +31.5, +5.4
+   * - Clock insertion SS / TT / FF (ps)
+     - 352.4 / 299.0 / 274.7
+     - 334.3 / 279.3 / not read
+     - 333.4 / 278.5 / 253.6
+   * - Clock skew SS / TT / FF (ps)
+     - 85.9 / 81.1 / 81.3
+     - 69.4 / 63.0 / not read
+     - 69.6 / 63.1 / 62.5
+   * - IR drop, VDD and VSS
+     - 1.77% and 1.37%
+     - 1.43% and 1.37%
+     - 1.43% and 1.37%
+   * - Power at TT, workload (mW)
+     - 204.4
+     - 204.3
+     - 204.3
+   * - Cell area (um2)
+     - not read
+     - 5551.6
+     - 5551.7
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+     - 0, pass
+
+The worst drop is now on the history SRAM ``u_hist_1`` (1.43% on VDD), as
+in run top-19, and no standard cell row end is among the five worst spots
+of either rail (each under 1.05%). All own checks passed in both runs
+(clock report, flat timing, Gray pointers, scan shift 17 of 17, four-state
+13 of 13, SLVT share). The cell area grew 2.0% over the recorded figure of
+run top-19, and its cause was not traced. The record was taken again on
+top-21b's layout with ``--record``, and no sign-off has yet been run against
+the renewed record.
