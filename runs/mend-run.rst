@@ -293,5 +293,6 @@ of either rail (each under 1.05%). All own checks passed in both runs
 (clock report, flat timing, Gray pointers, scan shift 17 of 17, four-state
 13 of 13, SLVT share). The cell area grew 2.0% over the recorded figure of
 run top-19, and its cause was not traced. The record was taken again on
-top-21b's layout with ``--record``, and no sign-off has yet been run against
-the renewed record.
+top-21b's layout with ``--record``. That sign-off wrote 16 figures, left
+``record`` and ``lock`` uncompared, and passed the other 28 checks. No
+sign-off has yet been run against the renewed record.

@@ -2,19 +2,19 @@ name,figure,value
 aldeburgh_corr,bench_channels_per_block,66
 aldeburgh_corr,bench_correction_latency_cycles,75
 aldeburgh_corr,bench_epoch_exit_spread_cycles,0
-aldeburgh_corr,cell_area_um2,5441.78
+aldeburgh_corr,cell_area_um2,5551.7
 aldeburgh_corr,core_area_um2,45951.6
 aldeburgh_corr,die_area_um2,47853.3
 aldeburgh_corr,excepted_endpoints,1686
 aldeburgh_corr,exceptions,44
-aldeburgh_corr,hold_slack_ns,0.004521
+aldeburgh_corr,hold_slack_ns,0.005375
 aldeburgh_corr,max_delays_ns,7.366
 aldeburgh_corr,period_ns,0.833
-aldeburgh_corr,power_mw,204.094
-aldeburgh_corr,setup_slack_ns,0.037084
-aldeburgh_corr,synth_cells,28566
-aldeburgh_corr,timed_endpoints,33806
-aldeburgh_corr,wire_length_um,477452
+aldeburgh_corr,power_mw,204.31
+aldeburgh_corr,setup_slack_ns,0.031518
+aldeburgh_corr,synth_cells,28599
+aldeburgh_corr,timed_endpoints,33834
+aldeburgh_corr,wire_length_um,472233
 corr_engine,cell_area_um2,1137.34
 corr_engine,core_area_um2,1470.22
 corr_engine,die_area_um2,1558.93
