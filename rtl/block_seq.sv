@@ -96,9 +96,12 @@ module block_seq (
   // Block start
   assign block_end     = running && slot == 4'(FINAL_WINDOW) && phase == 11'(WINDOW_CYCLES - 1);
   assign late_in_block = slot == 4'(FINAL_WINDOW) || (slot == 4'(LAST_SLOT) && phase >= 11'(DEFER_FROM));
+  // A commit in the last cycle of the 128 (commit) or one cycle before
+  // (commit_q) came in time, so it holds the blank start back and starts its
+  // own block.
   assign start_commit  = commit_q && !running;
   assign start_pending = pending && !running;
-  assign start_blank   = time_base_started && !running && !pending
+  assign start_blank   = time_base_started && !running && !pending && !commit && !commit_q
                          && since_start == 14'(BLANK_TIMEOUT);
   assign start         = start_commit || start_pending || start_blank;
 
