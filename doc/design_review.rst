@@ -26,9 +26,9 @@ interface specification.
        lane 1's first marker is j+2, 1,024 samples later, so their buffers
        overflow and one bank word mixes two epochs.
      - high
-     - The other lanes must show their marker within 10 samples (120 core
-       cycles) of the first, or all held markers are dropped and the hunt
-       restarts. A lane that is down takes no part.
+     - The other lanes must show their marker within the 119 core cycles
+       (just under 10 samples) that follow the first, or all held markers
+       are dropped and the hunt restarts. A lane that is down takes no part.
      - bench runs ``lane_marker`` and ``reset_sweep``
    * - 2
      - Lane 2 slips one sample late at count 500. The swap after sample 1,023

@@ -114,19 +114,19 @@ Alignment
 Each lane's samples pass through a 16-entry elastic buffer into the core. The
 aligner discards a lane's samples until a marker reaches the head of its
 buffer and then holds that marker. When the first lane holds a marker, the
-other two must hold theirs within 120 core cycles (10 sample periods).
-Otherwise all held markers are discarded and the hunt starts again. A lane
-that is down takes no part, and no alignment is made without all three lanes
-up. When all three hold a marker, the lanes are aligned: from then on the
-aligner pops all three buffers in the same core cycle, whenever all three hold
-a sample. The popped samples of one pop carry the same sample number ``n`` of
-the same epoch in the three bands. The lane side counts an entry as used
-until it sees the core's pop, two to three lane cycles later, and drops a
-sample that arrives while it counts 16. That lane's count then no longer
-matches its markers, and the next marker costs alignment as below. A drop can
-therefore come with 14 entries unread, and while aligned a lane can lead the
-slowest lane by 12 samples without one at any phase of the lane clocks (13 at
-some phases).
+other two must hold theirs within the 119 core cycles that follow (just under
+10 sample periods). Otherwise all held markers are discarded and the hunt
+starts again. A lane that is down takes no part, and no alignment is made
+without all three lanes up. When all three hold a marker, the lanes are
+aligned: from then on the aligner pops all three buffers in the same core
+cycle, whenever all three hold a sample. The popped samples of one pop carry
+the same sample number ``n`` of the same epoch in the three bands. The lane
+side counts an entry as used until it sees the core's pop, two to three lane
+cycles later, and drops a sample that arrives while it counts 16. That lane's
+count then no longer matches its markers, and the next marker costs alignment
+as below. A drop can therefore come with 14 entries unread, and while aligned
+a lane can lead the slowest lane by 12 samples without one at any phase of the
+lane clocks (13 at some phases).
 
 While aligned, the aligner counts the samples of the epoch. The pop that
 follows sample 1,023 must carry markers on all three lanes. It commits the
@@ -705,7 +705,7 @@ held in the cycle of the loss. Several bits may be set by one loss.
        or the core has no valid configuration copy
    * - ``[13]``
      - the hunt window runs out: not all three lanes held a marker within
-       the 120 core cycles that follow the first held marker (see Alignment)
+       the 119 core cycles that follow the first held marker (see Alignment)
    * - ``[15:14]``
      - tag: the low two bits of the ``ALIGN_LOSS`` value that this loss
        produced

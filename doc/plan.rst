@@ -365,8 +365,8 @@ sample of clock phase and the write pointer's synchronizer (a quarter of a
 sample), the earliest lane holds at most ten entries when the lanes align.
 The lane side sees the read pointer two lane cycles late, so it must count
 two more entries as used. That gives 12 of 16 entries, and the aligner's
-window of 10 samples (120 core cycles) is the most that 16 entries still
-cover.
+window of just under 10 samples (119 core cycles) is the most that 16
+entries still cover.
 
 Broadcast latency
 ~~~~~~~~~~~~~~~~~
