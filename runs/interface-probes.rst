@@ -73,5 +73,5 @@ same cycle, and the block runs as blank. With frequency-locked lanes every
 later commit then lands on the same cycle, so every block stays blank until
 alignment is lost again. In the probe, commits every 12,288 cycles from due
 + 126 gave seven blank blocks, from due + 125 normal blocks, and from due +
-127 one blank block and then normal ones. This is listed in the README as an
-open item of the RTL.
+127 one blank block and then normal ones. Commit 2303b1f mends it in the
+block sequencer (see :doc:`mend-run`).

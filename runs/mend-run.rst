@@ -1,8 +1,9 @@
-Tone increment and status crossing mends (runs top-20 to top-21)
-================================================================
+Release 1.1.1 mends (runs top-20 to top-22)
+===========================================
 
-Two faults of release 1.1 were mended in the RTL, and the mended design was
-laid out by a new run rather than by a change on release 1.1's layout.
+Three faults of release 1.1 were mended in the RTL, and the mended design was
+laid out by new runs rather than by a change on release 1.1's layout. Runs
+top-20 to top-21b laid out the first two mends, and run top-22 all three.
 
 The faults and their tests
 --------------------------
@@ -34,9 +35,41 @@ which reset the core in mid-transfer; with the mend the bench passes 19 of
 19. The assertion is in the RTL because the bench may not reach inside the
 design, so the gate-level runs do not carry it.
 
-On the mended sources, coverage is 98.8% of lines and 97.8% of branches, and
-the mutants are caught 27 of 30 and 19 of 20, with the same four survivors as
-release 1.1.
+The block sequencer decided a blank start without looking at a commit on
+its way. A commit 126 cycles after a due time reached the sequencer's
+registered copy in the cycle in which the blank timer ran out, the block
+started blank, and the blank timer kept the cadence, so with
+frequency-locked lanes every later commit again came 126 cycles late and
+every block ran blank. A commit at 127 came one cycle after the blank block
+had started. A blank start now also needs neither the commit nor its
+registered copy (commit 2303b1f). The ``defer`` run now ends by resetting
+all three lanes while aligned and bringing their clocks back 9, then 8, core
+periods late, so that the first commit after realignment comes 127, then
+126, cycles after a due time. It checks each first block's cycle 0 at the
+ports (two cycles after the commit), the cadence two blocks on, one blank
+block for the epoch cut by the resets, and the 66 records of the next three
+blocks against the model. The run is part of ``defer`` because sign-off
+takes at most twelve bench runs. On the release 1.1 sequencer it fails, and
+on the mended one it passes:
+
+.. code-block:: text
+
+   ERROR block 17 starts 128 cycles after its due time, expected 129 for a commit 127 cycles after it
+   ERROR 4 blank blocks for one epoch cut by the lane resets, next commit aimed at due + 126
+   BENCH FAIL
+   blank race: lanes reset in epoch 22, next commit aimed at due + 126, block 23 at due + 128, 1 blank blocks
+   BENCH PASS
+
+A probe outside the bench read the sequencer's commit against its blank
+timer and confirmed the 127 and 126 landings in each of 16 seeds of
+``defer``. In the failing 126 case the ports alone cannot show the landing,
+because the blank block has the cycle 0 that the commit's block would have,
+so the bench fails that case on the blank count and the records.
+
+On the sources of the first two mends, and again on those of all three with
+the bench above (sign-off's bench, coverage and mutants checks), coverage is
+98.8% of lines and 97.8% of branches, and the mutants are caught 27 of 30
+and 19 of 20, with the same four survivors as release 1.1.
 
 Run top-20
 ----------

@@ -1955,6 +1955,100 @@ module aldeburgh_corr_tb;
     check_drops();
   endtask
 
+  // All three lanes reset together while aligned, and their clocks come back
+  // 9 or 8 core periods late, as after a PHY relock. Each stream also moves
+  // 10 samples (120 cycles). Frequency-locked commits come 2 cycles ahead of
+  // the next due time, so the first commit after realignment lands 127 or 126
+  // cycles after one. Both are in time, so only the epoch cut by the resets
+  // may run blank. The block frames are taken from the word-1 fence. We run
+  // 127 first because a sequencer that loses that epoch still leaves a clean
+  // cadence for the 126 case.
+  localparam int RACE_SAMPLES = 10;
+
+  task automatic test_blank_race();
+    int late [2] = '{127, 126};
+    int lost;
+    int block;
+    int base_block;
+    int blanks;
+    longint base_start;
+    longint due;
+    longint start;
+    real delay_ns;
+    bit [15:0] losses;
+    bit [15:0] value;
+    foreach (late[r]) begin
+      // Cycle 0 of a committed block
+      close_blocks();
+      blanks = scoreboard.blank_blocks;
+      find_slot_frame(0);
+      base_block = frame_block;
+      base_start = slot_start(0);
+
+      // Resets, late clocks and moved streams
+      lost = lane_epoch(0) + 1;
+      wait_lane_index(0, longint'(lost) * SAMPLES + urange(200, 400));
+      ring_read(REG_ALIGN_LOSS, losses);
+      #(real'($urandom % 9000) / 1000.0);
+      lane_rst_n = 3'b000;
+      repeat (4) lane_edge(0);
+      delay_ns = real'((late[r] + 2 - 12 * RACE_SAMPLES) * period_ps) / 1000.0;
+      lane0.shift_ns = delay_ns;
+      lane1.shift_ns = delay_ns;
+      lane2.shift_ns = delay_ns;
+      for (int l = 0; l < 3; l++)
+        set_lane_start(l, lane_start(l) + RACE_SAMPLES);
+      repeat (8) lane_edge(0);
+      #(real'($urandom % 9000) / 1000.0);
+      lane_rst_n = 3'b111;
+      repeat (100) @(posedge ring_clk);
+      expect_register(REG_ALIGN_LOSS, losses + 1, "ALIGN_LOSS after the lane resets");
+
+      // First block after realignment
+      block = lost + 1 - scoreboard.offset;
+      due = base_start + longint'(block - base_block) * BLOCK_CYCLES;
+      wait_lane_index(0, longint'(lost + 2) * SAMPLES + 200);
+      find_slot_frame(0);
+      start = slot_start(0);
+      if (frame_block != block)
+        report_error($sformatf("the block running after realignment is block %0d, expected block %0d",
+                               frame_block, block));
+      else if (start - due != late[r] + 2)
+        report_error($sformatf("block %0d starts %0d cycles after its due time, expected %0d for a commit %0d cycles after it",
+                               block, start - due, late[r] + 2, late[r]));
+
+      // Cadence from that block
+      wait_lane_index(0, longint'(lost + 4) * SAMPLES + 200);
+      find_slot_frame(0);
+      if (frame_block != block + 2 || slot_start(0) != start + 2 * BLOCK_CYCLES)
+        report_error($sformatf("block %0d starts %0d cycles after block %0d, expected block %0d %0d cycles after it",
+                               frame_block, slot_start(0) - start, block, block + 2, 2 * BLOCK_CYCLES));
+      wait_blocks(1);
+      close_blocks();
+
+      if (!scoreboard.block_source.exists(base_block) || scoreboard.block_source[base_block] < 0)
+        report_error($sformatf("block %0d, timed as a committed block, was not committed", base_block));
+      if (epoch_used(lost))
+        report_error($sformatf("epoch %0d, cut by the lane resets, reached the engines", lost));
+      for (int k = block; k <= block + 2; k++) begin
+        if (!scoreboard.block_source.exists(k) || scoreboard.block_source[k] != k + scoreboard.offset)
+          report_error($sformatf("block %0d did not correlate epoch %0d (source %0d)", k, k + scoreboard.offset,
+                                 scoreboard.block_source.exists(k) ? scoreboard.block_source[k] : SOURCE_UNKNOWN));
+        else if (scoreboard.block_matched[k] != CHANNELS)
+          report_error($sformatf("%0d of %0d records of block %0d match", scoreboard.block_matched[k], CHANNELS, k));
+      end
+      if (scoreboard.blank_blocks - blanks != 1)
+        report_error($sformatf("%0d blank blocks for one epoch cut by the lane resets, next commit aimed at due + %0d",
+                               scoreboard.blank_blocks - blanks, late[r]));
+      ring_read(REG_STATUS, value);
+      if (value[3:0] != 4'hf)
+        report_error($sformatf("STATUS reads %h after the lanes came back", value));
+      $display("blank race: lanes reset in epoch %0d, next commit aimed at due + %0d, block %0d at due + %0d, %0d blank blocks",
+               lost, late[r], block, start - due, scoreboard.blank_blocks - blanks);
+    end
+    check_drops();
+  endtask
+
   // Tests and what each covers
   //   workload     66 channels in every block over twelve blocks, stamps against
   //                the time the lanes sent each epoch, correction latency and
@@ -1977,7 +2071,10 @@ module aldeburgh_corr_tb;
   //   gaps         lanes that hold single samples back, then holds longer than
   //                a buffer absorbs, which run each lane's buffer full in turn
   //   defer        a commit in the last 128 cycles of a blank block, then
-  //                tone increment copies while aligned, one band at a time
+  //                tone increment copies while aligned, one band at a time,
+  //                then blank_race
+  //   blank_race   lanes reset together and back with late clocks, so the
+  //                first commit lands 127, then 126 cycles after a due time
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1994,6 +2091,13 @@ module aldeburgh_corr_tb;
       "defer": begin
         test_defer();
         test_tone_copy();
+        test_blank_race();
+      end
+      "blank_race": begin
+        bring_up_skew = 0;
+        bring_up(0);
+        wait_block(1, CHANNELS);
+        test_blank_race();
       end
       default: report_error({"unknown test ", name});
     endcase
