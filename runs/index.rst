@@ -450,6 +450,17 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 40,631 final (sign-off's count, trees and hold buffers included)
      - 56.2% final
      - :doc:`mend-run`
+   * - top-22
+     - aldeburgh_corr
+     - ``make signoff`` in a fresh clone of 2303b1f (all three release 1.1.1 mends); engine ``SIGNOFF PASS``; top fails ``clocks`` (``core_clk`` port skew 47.1 ps against 41.65) and ``record`` (setup), and the own clock report (384.7 ps and 105.1 ps at SS) and flat setup (-8.7 ps) miss; IR 1.43%
+     - +12.5
+     - 0
+     - +5.0 (FF, both modes)
+     - none
+     - 0
+     - 41,857 final (sign-off's count, trees and hold buffers included)
+     - 56.3% final
+     - :doc:`mend-run`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the engine
 outlines (eight up to top-10, six from top-11) over the core, as the plan

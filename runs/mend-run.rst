@@ -329,3 +329,137 @@ run top-19, and its cause was not traced. The record was taken again on
 top-21b's layout with ``--record``. That sign-off wrote 16 figures, left
 ``record`` and ``lock`` uncompared, and passed the other 28 checks. No
 sign-off has yet been run against the renewed record.
+
+Run top-22
+----------
+
+Run top-22 is ``make signoff`` in a fresh clone of commit 2303b1f, which
+holds all three mends, with an empty build folder (3 h 24 min). The engine
+gives ``SIGNOFF PASS`` as before. The top fails sign-off's ``clocks`` and
+``record`` checks, and the own clock report and flat timing miss:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.047073 ns (at most 0.04165), u_chan_mgr.u_incr_receiver.word[44]$_DFFE_PP_/CLK at 0.3614, mean 0.3143; 11 of 479 port registers over
+   fail setup_slack_ns: 0.012492, recorded as 0.031518 (within 0.0167)
+   SIGNOFF FAIL aldeburgh_corr (not signed off): 27 passed; failed: clocks, record
+   FAIL clock/core_clk/slow/insertion 384.7 ps limit 350 ps (at u_bank_l2_s1_a.u_macro/wclk)
+   FAIL clock/core_clk/slow/skew 105.1 ps limit 80 ps (12079 sinks, ...)
+   FAIL flat/func/slow/setup WNS -8.7 ps limit 0 ps (incr_axis_tvalid to u_chan_mgr.u_incr_receiver.word[178]$_DFFE_PP_/D)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - Top-21b
+     - Top-22
+   * - Setup, SS (ps)
+     - +31.5
+     - +12.5
+   * - Hold, FF, both modes (ps)
+     - +5.4
+     - +5.0
+   * - Flat setup SS, hold FF (ps)
+     - +31.5, +5.4
+     - -8.7, +5.0
+   * - Clock insertion SS / TT / FF (ps)
+     - 333.4 / 278.5 / 253.6
+     - 384.7 / 327.2 / 299.1
+   * - Clock skew SS / TT / FF (ps)
+     - 69.6 / 63.1 / 62.5
+     - 105.1 / 100.1 / 99.1
+   * - Port skew of ``core_clk``, SS (ps, sign-off)
+     - within 41.65
+     - 47.1
+   * - IR drop, VDD and VSS
+     - 1.43% and 1.37%
+     - 1.43% and 1.37%
+   * - Power at TT, workload (mW)
+     - 204.3
+     - 203.9
+   * - Cell area (um2)
+     - 5551.7
+     - 5638.8
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+
+The Gray pointers, scan shift (17 of 17), four-state simulation (13 of 13),
+SLVT share (8.1%), reset sweep table and the bench on the gate-level
+netlists passed. The layout is in ``aldeburgh_corr_top22.png``. The result
+tables under runs/ stay those of run top-21b.
+
+Cause
+~~~~~
+
+The clock tree came out slower than in run top-21. The sequencer's two
+added gates do not touch the tree, but the placement differs from run
+top-21 throughout, and the tree builder's result with it. Read on the base
+route with the flow's extraction at SS (``scripts/probes/clock_leaves.tcl``),
+every ``core_clk`` sink of run top-21 was at 330 ps or earlier. In run
+top-22 three groups were later:
+
+- Five leaves (``clkbuf_leaf_56`` and ``_58`` to ``_61``, 165 sinks) at 390
+  to 404 ps, with the bank SRAM ``u_bank_l2_s1_a`` hung beside ``_61``. The
+  path to ``_58`` runs through a repair buffer of the tree builder
+  (``wire8532``, ``BUFx16f``) that drives seven loads, and that buffer's
+  stage alone takes 115 ps (280 to 395 ps).
+- Seven leaves in the south-east (``clkbuf_leaf_94`` to ``_96`` and
+  ``_105`` to ``_108``) at 366 to 372 ps. On the path to ``_95`` the
+  third-level buffer ``clkbuf_3_4_0`` stands 49 um east and 35 um north of
+  the fourth-level buffer it drives, and the next two stages take 77 and
+  85 ps.
+- The gated registers of the status and configuration crossings at 349 to
+  369 ps (328 ps in run top-21). The tree builder padded the branch of the
+  engines and clock gates with 6 delay buffers, against 4 in run top-21,
+  to match its own estimate of the register tree, which includes the slow
+  groups above. The engines moved later with them.
+
+The ECO's clock pass found 733 of 6,859 sinks later than 345 ps (8 in run
+top-21) and the latest at 412.8 ps, and its splits could not bring the
+groups back, because every load of ``wire8532`` and of the late branches
+was late. The clock window step then made 167 leaf swaps that raised the
+earliest sinks from 274.4 to 279.6 ps but left the latest at 384.7 ps. The
+late stream-port registers (``u_incr_receiver``) cost the port skew and the
+input paths from ``incr_axis_tvalid`` their setup margin.
+
+A trial and what is left
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After global routing the arrival spread already tells the runs apart
+(``scripts/probes/clock_spread_grt.tcl``, global-route parasitics at SS,
+registers and SRAMs only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Median (ps)
+     - 99th percentile (ps)
+     - Latest (ps)
+     - Sinks over 345 ps
+   * - Run top-21
+     - 326.6
+     - 377.4
+     - 399.7
+     - 500
+   * - Run top-22
+     - 347.0
+     - 435.6
+     - 453.5
+     - 2,927
+   * - Trial on top-22's placement
+     - 359.3
+     - 492.0
+     - 496.3
+     - 5,376
+
+The trial changed the tree step in two ways. Every branch buffer, the tree
+builder's repair buffers included, moved to the middle of the buffers it
+drives, level by level from the leaves to the root, and the delay buffers
+on the engine branch were removed, with stages added back only while the
+engines' estimated arrival came nearer to the register median (none was
+added: the engines stood at 325.6 ps against a median of 298.0 ps without
+any). It made the tree slower still, so it was not taken into the flow, and
+its cause was not traced in this session. No other change was tried, and
+no new layout of release 1.1.1 was started.

@@ -1,0 +1,36 @@
+# core_clk arrival spread after global routing (probe, not in the flow)
+#
+# Run on the global routes (5_1_grt.odb) of runs top-21 and top-22 and of a
+# tree-step trial on top-22's placement, at commit f59d6ca, for the run
+# record of top-22. Run as an ORFS RUN_SCRIPT with PROBE_ODB=5_1_grt.odb. The
+# engine sinks count the middle of the engine tree (99 ps at SS). FLOW_SCRIPTS
+# names flow/scripts.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/clock_arrival.tcl
+load_design $::env(PROBE_ODB) 4_cts.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+update_arrivals
+
+set registers {}
+set engines {}
+foreach pin [all_registers -clock_pins] {
+  set time [clock_arrival $pin slow core_clk]
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {$time eq "" || [string match ICG* $ref]} {
+    continue
+  }
+  if {$ref eq "corr_engine"} {
+    lappend engines [format %.1f [expr {$time + 99}]]
+  } else {
+    lappend registers [list $time [get_full_name $pin]]
+  }
+}
+set registers [lsort -real -index 0 $registers]
+set count [llength $registers]
+puts [format "registers %d min %.1f median %.1f p99 %.1f max %.1f (%s)" $count [lindex $registers 0 0] \
+  [lindex $registers [expr {$count / 2}] 0] [lindex $registers [expr {$count * 99 / 100}] 0] \
+  [lindex $registers end 0] [lindex $registers end 1]]
+puts "engines [lsort -real $engines]"
+puts "registers later than 345 ps: [llength [lmap entry $registers { expr {[lindex $entry 0] > 345 ? 1 : [continue]} }]]"

@@ -17,16 +17,17 @@ two 64-bit AXI4-Streams, and a register ring carries the configuration.
 
 The released design is release 1.1 (commit 18f0e0d, run top-19), whose
 figures are in the table below: both levels give `SIGNOFF PASS` and every
-own check passes. Two faults of its RTL are mended on main (release 1.1.1,
-in progress): a `TONE_INCR_0` copy taken at a commit was applied from sample
-1, and a core reset could reload the status holding register while the ring
-side captured it. The mended design was laid out again in runs top-21 and
-top-21b (commits 488a1ea and 27fe920). The engine gives `SIGNOFF PASS`, and
-the top passes every check of sign-off except `record`, whose recorded cell
-area (run top-19) the new layout exceeds by 2.0%. Every own check passes.
-The record was renewed from top-21b's layout, but no sign-off has been run
-against it yet, so release 1.1.1 is not signed off. See the section below
-and [runs/mend-run.rst](runs/mend-run.rst).
+own check passes. Three faults of its RTL are mended on main (release
+1.1.1, in progress): a `TONE_INCR_0` copy taken at a commit was applied from
+sample 1, a core reset could reload the status holding register while the
+ring side captured it, and a commit 126 or 127 cycles after a block's due
+time lost its epoch to a blank block. Release 1.1.1 is not signed off. Its
+layout, run top-22 (commit 2303b1f), gives `SIGNOFF PASS` for the engine,
+but the top fails sign-off's `clocks` and `record` checks, and the own
+clock report misses insertion (384.7 ps at SS) and skew (105.1 ps). The
+clock tree of that run came out slower than in runs top-21 and top-21b of
+the first two mends, whose trees met the insertion and skew limits. See the section below and
+[runs/mend-run.rst](runs/mend-run.rst).
 
 ## Targets and results (release 1.1)
 
@@ -75,8 +76,8 @@ and the runs of this table in [runs/clock-closure.rst](runs/clock-closure.rst).
 
 ## Release 1.1.1, in progress
 
-Release 1.1.1 mends two faults of release 1.1 in the RTL and changes nothing
-else (`ID` still reads 0xA1C0):
+Release 1.1.1 mends three faults of release 1.1 in the RTL and changes
+nothing else (`ID` still reads 0xA1C0):
 
 - The tone tracker's band 0 reads its increment from the configuration copy
   in its own cycle, so a `TONE_INCR_0` copy taken at a commit applies from
@@ -90,39 +91,52 @@ else (`ID` still reads 0xA1C0):
   assertion in the RTL fails if the holding register loads while the ring
   side can capture it. It fails in the bench's `reset_sweep` and
   `core_reset` runs on the release 1.1 RTL.
+- The block sequencer starts no blank block while a commit is on its way,
+  so a commit 126 or 127 cycles after a due time starts its own block and
+  the cadence follows it, as the specification's Blocks section requires.
+  The bench's `defer` run ends by resetting all three lanes and bringing
+  their clocks back late, so that the first commit after realignment comes
+  127, then 126 cycles after a due time, and checks the blocks that follow
+  against the model. It fails on the release 1.1 sequencer (the commit's
+  block runs blank, and at 126 every later block too).
 
 The bench passes 19 of 19 items on the mended RTL, with coverage of 98.8%
 of lines and 97.8% of branches and mutants caught 27 of 30 and 19 of 20.
-The first layout, run top-20, missed the VDD drop (1.77%), hold at FF and
-the clock insertion and skew. Two flow changes followed. The tree step and
-the ECO keep clock buffers within 1 um of the last via stack of their rails
-(`flow/scripts/supply_feeds.tcl`), because a row that ends at a macro is
-fed from one side only and run top-20's drop sat on two such row ends. A
-clock window step (`flow/scripts/clock_window.tcl`) swaps leaf flavours to
-keep the latest `core_clk` sink under 345 ps and the spread under 75 ps, and
-the earlier swap steps no longer take a leaf's sinks past 345 ps.
 
-Run top-21 is `make signoff` in a fresh clone of commit 488a1ea (3 h 5 min).
-Run top-21b is `make signoff` at commit 27fe920, which also settles the
-ECO's own clock buffers after legalization, in a clone holding top-21's
-build up to the top's base route, so that the ECO and everything after it
-ran again (1 h 44 min). Figures from top-21b:
+The first two mends were laid out in runs top-20 to top-21b. After two flow
+changes (clock buffers kept within 1 um of their rails' last via stack in
+`flow/scripts/supply_feeds.tcl`, and the clock window step in
+`flow/scripts/clock_window.tcl`), runs top-21 and top-21b met every own
+check and every check of sign-off but `record` (cell area 2.0% over run
+top-19's figure). The record was renewed from top-21b's layout (setup
++31.5 ps, cell area 5551.7 um2).
 
-| Target | Limit | Run top-21b |
+Run top-22 is `make signoff` in a fresh clone of commit 2303b1f, which holds
+all three mends (3 h 24 min). Figures from top-22:
+
+| Target | Limit | Run top-22 |
 |---|---|---|
-| Setup at SS, top | met | +31.5 ps |
-| Hold at FF, top, both modes | met | +5.4 ps |
-| Flat setup and hold, both levels (own script) | met | +31.5 ps at SS, +5.4 ps at FF |
-| Insertion across both levels (own script) | 350 ps | 333.4 ps at SS, 278.5 at TT, 253.6 at FF |
-| Skew across both levels (own script) | 80 ps | 69.6, 63.1 and 62.5 ps |
-| Static IR drop, top | 1.5% | VDD 1.43% (history SRAM `u_hist_1`), VSS 1.37% |
+| Setup at SS, top | met | +12.5 ps |
+| Hold at FF, top, both modes | met | +5.0 ps |
+| Flat setup and hold, both levels (own script) | met | -8.7 ps at SS (`incr_axis_tvalid`), missed; +5.0 ps at FF |
+| Insertion across both levels (own script) | 350 ps | 384.7 ps at SS (bank SRAM `u_bank_l2_s1_a`), missed; 327.2 at TT, 299.1 at FF |
+| Skew across both levels (own script) | 80 ps | 105.1, 100.1 and 99.1 ps, missed |
+| Sign-off's `clocks` | port skew within 41.65 ps | `core_clk` 47.1 ps at SS (11 of 479 port registers over), missed |
+| Sign-off's `record` | within 2% | setup +12.5 ps against +31.5, missed |
+| Static IR drop, top | 1.5% | VDD 1.43%, VSS 1.37% |
 | Engine | all | `SIGNOFF PASS`, figures as in run top-19 |
 | DRC, LVS, Gray pointers, scan shift, four-state, SLVT share, bench and gate-level runs | as above | all met |
-| Sign-off's `record` | within 2% | cell area 5551.7 um2 against 5441.8, missed |
-| Power at TT, workload | none | 204.3 mW |
+| Power at TT, workload | none | 203.9 mW |
 
-The layout is in [runs/aldeburgh_corr_top21b.png](runs/aldeburgh_corr_top21b.png),
-and the run's timing, IR, Gray pointer and reset sweep tables are in runs/.
+Five leaves of the register tree hang on a repair buffer of the tree
+builder and reach 390 to 404 ps on the base route, and the builder padded
+the engine and clock gate branch with two more delay buffers than in run
+top-21. The ECO's clock pass and the clock window step cannot bring such
+whole branches back. A trial of the tree step that centred every branch
+buffer over its loads and removed the padding made the tree slower at
+global routing, so it was not taken. The layout is in
+[runs/aldeburgh_corr_top22.png](runs/aldeburgh_corr_top22.png). The result
+tables under runs/ remain those of run top-21b.
 
 ## Release 1.2, deferred
 
@@ -180,7 +194,7 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on the sources (15 checks, 16 min 35 s on commit 3f89ef7 in a fresh clone with an empty HOME) |
+| `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on the sources (15 checks, 19 min 39 s on commit f59d6ca in a fresh clone with an empty HOME, beside a layout run on 8 threads) |
 | `make place-engine`, `make place-top` | each level through placement |
 | `make route-engine`, `make route-top` | each level to GDS; a GDS is streamed again only when its final DEF is newer |
 | `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl` in three passes: clock sinks on the routed extraction, functional repair, scan-shift repair and route; then the threshold-voltage step, the clock window step and the hold swaps), whose result sign-off reads |
@@ -192,16 +206,19 @@ as signed off.
 A full `make signoff` took 2 h 35 min (run top-14) and 2 h 14 min (run
 top-15) on 15 cores (engine on 5 threads, top on 8). With the ECO's clock
 pass and its extra route it took 3 h 32 min (run top-19, including the
-own checks and the hand-off views), 3 h 10 min in run top-20 and 3 h 5 min in run top-21.
+own checks and the hand-off views), 3 h 10 min in run top-20, 3 h 5 min in run top-21 and 3 h 24 min in run
+top-22.
 
 ## Open items
 
-- Release 1.1.1 is not signed off. Runs top-21 and top-21b fail only
-  sign-off's `record` check (cell area 2.0% over the figure recorded from
-  run top-19), and the cause of the growth was not traced. The record was
-  renewed from top-21b's layout, and a sign-off against the renewed record
-  is still to be run, after which the README's release section and
-  `doc/integration.rst` take the new figures.
+- Release 1.1.1 is not signed off. Its layout (run top-22) misses the
+  clock insertion and skew, sign-off's `core_clk` port skew, flat setup at
+  SS and the recorded setup slack, because the tree builder's result on that
+  placement is slower than in runs top-21 and top-21b. The flow has no step
+  that rebuilds a slow branch of the tree, and the one trial of such a step
+  made the tree slower ([runs/mend-run.rst](runs/mend-run.rst)). A new
+  layout of the three mends is still to be made, after which
+  `doc/integration.rst` takes its figures.
 - In run top-21b one of the ECO's clock buffers (`eco_branch_0`) still ends
   1.8 um past its bound after the clock pass's three rounds of moves and
   legalization, and the tree's `clkbuf_4_13_0` 0.2 um. Neither is among
@@ -209,8 +226,6 @@ own checks and the hand-off views), 3 h 10 min in run top-20 and 3 h 5 min in ru
 - The clock window step and the hold swaps are judged on the flow's
   extraction with the engine trees counted from run top-16. On top-20b's
   database the step read the same spread as the own clock report.
-- Run top-21b reused top-21's build up to the top's base route rather than
-  building from an empty folder.
 - The status crossing's wait after a core reset (127 core cycles, 106 ns)
   covers the ring side's synchronizer and capture only for a ring clock
   above about 28 MHz. The specification's 50 MHz is met, and no slower ring
@@ -218,12 +233,15 @@ own checks and the hand-off views), 3 h 10 min in run top-20 and 3 h 5 min in ru
 - The status crossing's assertion watches the ring side's synchronized
   request in zero-delay RTL simulation. The gate-level runs do not carry it,
   and no formal proof was made.
-- The block sequencer lets a commit in cycle 126 after a due time meet the
-  blank block's start, and the block runs as blank. With frequency-locked
-  lanes every later commit then lands on the same cycle, so all blocks stay
-  blank until alignment is lost again. A probe of the sequencer alone showed
-  it ([runs/interface-probes.rst](runs/interface-probes.rst)). No test of
-  the project's bench covers it and the RTL is unchanged.
+- The bench's scoreboard accepts a run of blank blocks while `STATUS`
+  shows the lanes aligned. Only the runs that bound the number of blank
+  blocks from above (`gaps` and `defer`) would see such a fault. The sequencer's swap-margin
+  assertion is skipped after a blank block, so it is blind to it too.
+- The late-commit part of `defer` keeps the lanes' bring-up skew (up to
+  eight samples), not the zero skew of the issue's case, and its 126 case
+  shows the commit's landing at the ports only once the sequencer is
+  mended (before, the blank block has the same cycle 0). The `defer` run
+  now takes 287 us of its 400 us watchdog.
 - The tone increment test checks the history only through the dumps (group
   63's correction in each record's corrected phase, the others through the
   sums), changes only the high halves by 0xA595, and does not cover a copy
