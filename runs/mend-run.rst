@@ -448,18 +448,29 @@ registers and SRAMs only):
      - 435.6
      - 453.5
      - 2,927
-   * - Trial on top-22's placement
+   * - Trial 1 on top-22's placement
      - 359.3
      - 492.0
      - 496.3
      - 5,376
+   * - Trial 2 on top-22's placement
+     - 338.3
+     - 411.0
+     - 423.3
+     - 2,286
 
-The trial changed the tree step in two ways. Every branch buffer, the tree
+Trial 1 changed the tree step in two ways. Every branch buffer, the tree
 builder's repair buffers included, moved to the middle of the buffers it
 drives, level by level from the leaves to the root, and the delay buffers
 on the engine branch were removed, with stages added back only while the
 engines' estimated arrival came nearer to the register median (none was
 added: the engines stood at 325.6 ps against a median of 298.0 ps without
-any). It made the tree slower still, so it was not taken into the flow, and
-its cause was not traced in this session. No other change was tried, and
-no new layout of release 1.1.1 was started.
+any). It made the tree slower still, and its cause was not traced. Trial 2
+only counted the tree builder's repair buffers among the leaf parents that
+the tree step already moves to the middle of their leaves, which takes
+``wire8532`` to its leaves. It won back about 40% of the loss against run
+top-21 at the median and the 99th percentile, but its latest sink would still come near the
+350 ps limit if the 65 to 70 ps that runs top-21 and top-22 lost from
+global routing to sign-off held for it, and it was not carried further.
+Neither change was taken into the flow. No new layout of release 1.1.1 was
+started.

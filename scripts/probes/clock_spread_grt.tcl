@@ -1,10 +1,10 @@
 # core_clk arrival spread after global routing (probe, not in the flow)
 #
-# Run on the global routes (5_1_grt.odb) of runs top-21 and top-22 and of a
-# tree-step trial on top-22's placement, at commit f59d6ca, for the run
-# record of top-22. Run as an ORFS RUN_SCRIPT with PROBE_ODB=5_1_grt.odb. The
-# engine sinks count the middle of the engine tree (99 ps at SS). FLOW_SCRIPTS
-# names flow/scripts.
+# Run on the global routes (5_1_grt.odb) of runs top-21 and top-22 and of two
+# tree-step trials on top-22's placement, at commits f59d6ca and 593a407, for
+# the run record of top-22. Run as an ORFS RUN_SCRIPT with
+# PROBE_ODB=5_1_grt.odb. The engine sinks count the middle of the engine
+# tree (99 ps at SS). FLOW_SCRIPTS names flow/scripts.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/clock_arrival.tcl

@@ -132,9 +132,11 @@ Five leaves of the register tree hang on a repair buffer of the tree
 builder and reach 390 to 404 ps on the base route, and the builder padded
 the engine and clock gate branch with two more delay buffers than in run
 top-21. The ECO's clock pass and the clock window step cannot bring such
-whole branches back. A trial of the tree step that centred every branch
-buffer over its loads and removed the padding made the tree slower at
-global routing, so it was not taken. The layout is in
+whole branches back. Two trials of the tree step on top-22's placement were
+judged at global routing. Centring every branch buffer over its loads and
+removing the padding made the tree slower, and moving the repair buffers
+to the middle of their leaves won back only about 40% of the loss, so
+neither was taken. The layout is in
 [runs/aldeburgh_corr_top22.png](runs/aldeburgh_corr_top22.png). The result
 tables under runs/ remain those of run top-21b.
 
@@ -194,7 +196,7 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on the sources (15 checks, 19 min 39 s on commit f59d6ca in a fresh clone with an empty HOME, beside a layout run on 8 threads) |
+| `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on the sources (15 checks, 18 min 24 s on commit 593a407 in a fresh clone with an empty HOME, beside a tree trial on 8 threads) |
 | `make place-engine`, `make place-top` | each level through placement |
 | `make route-engine`, `make route-top` | each level to GDS; a GDS is streamed again only when its final DEF is newer |
 | `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl` in three passes: clock sinks on the routed extraction, functional repair, scan-shift repair and route; then the threshold-voltage step, the clock window step and the hold swaps), whose result sign-off reads |
@@ -215,8 +217,8 @@ top-22.
   clock insertion and skew, sign-off's `core_clk` port skew, flat setup at
   SS and the recorded setup slack, because the tree builder's result on that
   placement is slower than in runs top-21 and top-21b. The flow has no step
-  that rebuilds a slow branch of the tree, and the one trial of such a step
-  made the tree slower ([runs/mend-run.rst](runs/mend-run.rst)). A new
+  that rebuilds a slow branch of the tree, and the two trials of such a
+  step did not bring it back ([runs/mend-run.rst](runs/mend-run.rst)). A new
   layout of the three mends is still to be made, after which
   `doc/integration.rst` takes its figures.
 - In run top-21b one of the ECO's clock buffers (`eco_branch_0`) still ends
