@@ -26,8 +26,8 @@ layout, run top-22 (commit 2303b1f), gives `SIGNOFF PASS` for the engine,
 but the top fails sign-off's `clocks` and `record` checks, and the own
 clock report misses insertion (384.7 ps at SS) and skew (105.1 ps). The
 clock tree of that run came out slower than in runs top-21 and top-21b of
-the first two mends, whose trees met the insertion and skew limits. See the section below and
-[runs/mend-run.rst](runs/mend-run.rst).
+the first two mends, whose trees met the insertion and skew limits. See the
+section below and [runs/mend-run.rst](runs/mend-run.rst).
 
 ## Targets and results (release 1.1)
 
@@ -208,8 +208,8 @@ as signed off.
 A full `make signoff` took 2 h 35 min (run top-14) and 2 h 14 min (run
 top-15) on 15 cores (engine on 5 threads, top on 8). With the ECO's clock
 pass and its extra route it took 3 h 32 min (run top-19, including the
-own checks and the hand-off views), 3 h 10 min in run top-20, 3 h 5 min in run top-21 and 3 h 24 min in run
-top-22.
+own checks and the hand-off views), 3 h 10 min in run top-20, 3 h 5 min in
+run top-21 and 3 h 24 min in run top-22.
 
 ## Open items
 
