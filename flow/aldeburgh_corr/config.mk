@@ -54,12 +54,14 @@ export SCAN_CHAINS = core_clk core_clk core_clk core_clk core_clk core_clk lane0
 # Clock tree
 # SLVT buffers and clusters of 40 registers take one level out of the tree.
 # post_cts.tcl lays a trunk of BUFx24 every 110 um, at twice the spacing, from
-# the core_clk pin to the root in the middle of the die. The engine branches
-# get no extra stage, since the engine trees are shallow.
+# the core_clk pin to the root in the middle of the die. The tree builder's
+# delay buffers on the engine and clock gate branches are taken out, and
+# stages go back ahead of the engines only while they bring the engines'
+# estimated arrival nearer to the register median (auto).
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 30
-export CLOCK_TRUNK = core_clk 110 0
+export CLOCK_TRUNK = core_clk 110 auto
 export PRE_CTS_TCL = $(STEPS)/memory_clocks.tcl
 # Clock buffers end at most 1 um past the last via stack of their rails, so
 # that none stands on a row end fed from one side (supply_feeds.tcl).

@@ -5,10 +5,14 @@
 # part of the die, but the sinks are not spread evenly (the engine tiles hold
 # none). A last branch can then run 100 um to a leaf at the edge and cost it
 # up to 99 ps, so each buffer that drives leaves is moved to their middle.
+# The tree builder's repair buffers on long branches (wire*) count as leaf
+# parents too: one in run top-22 drove five leaves from 40 um away.
 set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+  set name [$inst getName]
+  if {!([string match clkbuf_* $name] || [string match wire* $name]) || [string match clkbuf_leaf_* $name] ||
+      [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
     continue
   }
   set xs {}
@@ -127,7 +131,20 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
   # so that they do not run ahead of the registers. The tree builder balances
   # them against a register tree estimate that global routing makes 30 to
   # 40 ps slower, and the fast corner shortens the engine trees by a further
-  # 40 ps.
+  # 40 ps. With macro_stages set to auto, the tree builder's delay buffers
+  # come out first, and the stages are chosen by estimated arrival (below).
+  if {$macro_stages eq "auto"} {
+    set padding {}
+    foreach inst [$block getInsts] {
+      if {[string match delaybuf_*_$port [$inst getName]]} {
+        lappend padding [$inst getName]
+      }
+    }
+    if {[llength $padding] > 0} {
+      remove_buffers {*}$padding
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  }
   set macro_loads {}
   set macro_iterms {}
   set x_sum 0.0
@@ -159,7 +176,8 @@ if {[env_var_exists_and_non_empty CLOCK_TRUNK]} {
     }
   }
   set macro_count [llength $macro_loads]
-  for {set stage 0} {$stage < $macro_stages && $macro_count > 0} {incr stage} {
+  set macro_port $port
+  for {set stage 0} {[string is integer $macro_stages] && $stage < $macro_stages && $macro_count > 0} {incr stage} {
     insert_buffer -net [[[lindex $macro_iterms 0] getNet] getName] -load_pins $macro_loads -buffer_cell $cell \
       -location [list [expr {$x_sum / $macro_count}] [expr {$y_sum / $macro_count}]] \
       -buffer_name clock_macro_$stage -net_name clock_macro_$stage
@@ -349,6 +367,60 @@ proc register_median {corner clock} {
   }
   set times [lsort -real $times]
   return [lindex $times [expr {[llength $times] / 2}]]
+}
+
+# Engine branches, by their estimated arrival
+# The tree builder pads the engine and clock gate branches with delay
+# buffers to match its own estimate of the register tree, and that estimate
+# swings with the placement (4 on core_clk in run top-21, 6 in run top-22,
+# which put the engines and the gated registers 40 to 50 ps late). With macro_stages set to
+# auto, those delay buffers are removed and stages are added ahead of the
+# engines one at a time while the estimated arrival at their sinks (the
+# pin plus the middle of the engine tree, ECO_ENGINE_TREE) comes nearer to
+# the register median.
+if {[info exists macro_stages] && $macro_stages eq "auto" && $macro_count > 0} {
+  source [file join [file dirname $::env(POST_CTS_TCL)] clock_arrival.tcl]
+  lassign [dict get $::env(ECO_ENGINE_TREE) slow] tree_early tree_late
+  set tree [expr {($tree_early + $tree_late) / 2.0}]
+  set engine_pins {}
+  foreach engine [get_cells -quiet -hierarchical -filter "ref_name == corr_engine"] {
+    foreach pin [get_pins -of_objects $engine] {
+      if {[string match */core_clk [get_full_name $pin]]} {
+        lappend engine_pins $pin
+      }
+    }
+  }
+
+  proc engine_arrival {pins tree port} {
+    estimate_parasitics -placement
+    update_arrivals
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [clock_arrival $pin slow $port]}]
+    }
+    return [expr {$sum / [llength $pins] + $tree}]
+  }
+
+  set median [register_median slow $macro_port]
+  set arrival [engine_arrival $engine_pins $tree $macro_port]
+  set stage 0
+  utl::info FLW 951 [format "%s: %d delay buffers removed, engines %.1f ps, register median %.1f ps" \
+    $macro_port [llength $padding] $arrival $median]
+  while {$stage < 6 && $arrival < $median} {
+    insert_buffer -net [[[lindex $macro_iterms 0] getNet] getName] -load_pins $macro_loads -buffer_cell $cell \
+      -location [list [expr {$x_sum / $macro_count}] [expr {$y_sum / $macro_count}]] \
+      -buffer_name clock_macro_$stage -net_name clock_macro_$stage
+    set next [engine_arrival $engine_pins $tree $macro_port]
+    utl::info FLW 951 [format "%s: %d stages ahead of the engines, engines %.1f ps" $macro_port [expr {$stage + 1}] $next]
+    if {abs($next - $median) > abs($arrival - $median)} {
+      remove_buffers clock_macro_$stage
+      break
+    }
+    set arrival $next
+    incr stage
+  }
+  utl::info FLW 952 [format "%s: %d stages kept ahead of the engines, engines %.1f ps, register median %.1f ps" \
+    $macro_port $stage $arrival $median]
 }
 
 if {[info exists far_pins] && [llength $far_pins] > 0} {
