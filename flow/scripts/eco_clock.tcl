@@ -170,6 +170,10 @@ if {[env_var_exists_and_non_empty MEMORY_BRANCH]} {
 # - A branch buffer that also drives other loads gets one copy on its own
 #   input net, placed halfway between it and the middle of the group's sink
 #   buffers, which then hang on the copy alone.
+# - A branch buffer whose loads are all in the group, more than one, moves
+#   onto its own driver's input net, one stage earlier. On run top-23's base
+#   route the tree builder's repair buffer wire8532 drove six leaves and an
+#   SRAM's buffer, all of them late (355 to 364 ps at the leaves).
 # No edit is made on a trunk net (the port's net or a net that a trunk
 # buffer drives). On run top-18 a copy fed from the trunk net made every
 # register branch 20 to 37 ps later at sign-off.
@@ -309,8 +313,14 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
         }
         [$branch findITerm A] disconnect
       } elseif {$loads == [llength $buffers]} {
-        utl::info FLW 978 "$branch_name left, since all its $loads loads are late"
-        continue
+        set parent [driver_of $feed]
+        if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]] ||
+            [trunk_net [[$parent findITerm A] getNet]]} {
+          utl::info FLW 978 "$branch_name left, since all its $loads loads are late"
+          continue
+        }
+        set kind "moved up"
+        [$branch findITerm A] connect [[$parent findITerm A] getNet]
       } else {
         set kind "split"
         set sum_x 0
@@ -405,6 +415,8 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
           foreach buffer $buffers {
             [$buffer findITerm A] connect $branch_net
           }
+        } elseif {$kind eq "moved up"} {
+          [$branch findITerm A] connect $feed
         } else {
           foreach buffer $buffers {
             [$buffer findITerm A] connect $branch_net
