@@ -93,6 +93,9 @@ export ECO_LATE_CLOCK = 345
 export ECO_CLOCK_LIMIT = 350
 export ECO_ENGINE_TREE = slow {88 110} fast {61 78}
 export ECO_BRANCH_WINDOW = 10
+# A sink buffer still late after the branch edits may move onto a branch net
+# whose driver stands within this many um of it (eco_clock.tcl).
+export ECO_REPARENT_REACH = 60
 
 # Setup margin for the threshold-voltage swaps after the ECO route, on the
 # flow's extraction. Flat timing reads an input port path about 18 ps worse

@@ -280,6 +280,73 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
     return $earliest
   }
 
+  # The judgement of an edit, on every sink. It keeps the edit (returns 1
+  # and takes its predictions as current) only if the group's latest sink
+  # gets earlier, the block's latest gets no later, no sink at or under the
+  # limit ends over it, and no clock's earliest sink gets earlier.
+  proc judge_edit {subject kind count group_entries} {
+    global current current_earliest extracted estimated entries pins ceiling
+    estimate_parasitics -placement
+    set after [sink_times $extracted $estimated [arrivals $entries]]
+    set before_late -1e9
+    set after_late -1e9
+    foreach entry $group_entries {
+      lassign $entry pin clock
+      set name [get_full_name $pin]
+      set shift [offset $pin slow late]
+      set before_late [expr {max($before_late, [dict get $current $name $clock slow] + $shift)}]
+      set after_late [expr {max($after_late, [dict get $after $name $clock slow] + $shift)}]
+    }
+    set later 0
+    set worst_other ""
+    set block_before -1e9
+    set block_after -1e9
+    dict for {name clocks} $after {
+      set pin [dict get $pins $name]
+      dict for {clock corners} $clocks {
+        if {![dict exists $corners slow] || ![dict exists $current $name $clock slow]} {
+          continue
+        }
+        set time [expr {[dict get $corners slow] + [offset $pin slow late]}]
+        set was [expr {[dict get $current $name $clock slow] + [offset $pin slow late]}]
+        set block_before [expr {max($block_before, $was)}]
+        set block_after [expr {max($block_after, $time)}]
+        if {$was <= $ceiling && $time > $ceiling} {
+          incr later
+          if {$worst_other eq "" || $time > [lindex $worst_other 1]} {
+            set worst_other [list $name $time]
+          }
+        }
+      }
+    }
+    set earlier {}
+    set after_earliest [earliest_of $after $pins]
+    dict for {clock corners} $after_earliest {
+      dict for {corner time} $corners {
+        if {[dict exists $current_earliest $clock $corner] && $time < [dict get $current_earliest $clock $corner] - 0.05} {
+          lappend earlier [format "%s %s %.1f ps (was %.1f)" $clock $corner $time \
+            [dict get $current_earliest $clock $corner]]
+        }
+      }
+    }
+    set report [format "%s %s for %d sink buffers: group's latest %.1f to %.1f ps, block's latest %.1f to %.1f ps at the slow corner" \
+      $subject $kind $count $before_late $after_late $block_before $block_after]
+    if {$later > 0} {
+      append report [format ", %d sinks pushed past the limit (latest %s at %.1f ps)" $later {*}$worst_other]
+    }
+    if {[llength $earlier] > 0} {
+      append report ", earliest sink earlier: [join $earlier {, }]"
+    }
+    utl::info FLW 982 $report
+    if {$after_late < $before_late && $block_after <= $block_before + 0.05 && $later == 0 &&
+        [llength $earlier] == 0} {
+      set current $after
+      set current_earliest $after_earliest
+      return 1
+    }
+    return 0
+  }
+
   if {[dict size $groups] > 0} {
     set pins [dict create]
     foreach entry $entries {
@@ -345,64 +412,7 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
         incr index
       }
 
-      # The judgement, on every sink
-      estimate_parasitics -placement
-      set after [sink_times $extracted $estimated [arrivals $entries]]
-      set before_late -1e9
-      set after_late -1e9
-      foreach entry [dict get $group entries] {
-        lassign $entry pin clock
-        set name [get_full_name $pin]
-        set shift [offset $pin slow late]
-        set before_late [expr {max($before_late, [dict get $current $name $clock slow] + $shift)}]
-        set after_late [expr {max($after_late, [dict get $after $name $clock slow] + $shift)}]
-      }
-      set later 0
-      set worst_other ""
-      set block_before -1e9
-      set block_after -1e9
-      dict for {name clocks} $after {
-        set pin [dict get $pins $name]
-        dict for {clock corners} $clocks {
-          if {![dict exists $corners slow] || ![dict exists $current $name $clock slow]} {
-            continue
-          }
-          set time [expr {[dict get $corners slow] + [offset $pin slow late]}]
-          set was [expr {[dict get $current $name $clock slow] + [offset $pin slow late]}]
-          set block_before [expr {max($block_before, $was)}]
-          set block_after [expr {max($block_after, $time)}]
-          if {$was <= $ceiling && $time > $ceiling} {
-            incr later
-            if {$worst_other eq "" || $time > [lindex $worst_other 1]} {
-              set worst_other [list $name $time]
-            }
-          }
-        }
-      }
-      set earlier {}
-      set after_earliest [earliest_of $after $pins]
-      dict for {clock corners} $after_earliest {
-        dict for {corner time} $corners {
-          if {[dict exists $current_earliest $clock $corner] && $time < [dict get $current_earliest $clock $corner] - 0.05} {
-            lappend earlier [format "%s %s %.1f ps (was %.1f)" $clock $corner $time \
-              [dict get $current_earliest $clock $corner]]
-          }
-        }
-      }
-      set report [format "%s %s for %d sink buffers: group's latest %.1f to %.1f ps, block's latest %.1f to %.1f ps at the slow corner" \
-        $branch_name $kind [llength $buffers] $before_late $after_late $block_before $block_after]
-      if {$later > 0} {
-        append report [format ", %d sinks pushed past the limit (latest %s at %.1f ps)" $later {*}$worst_other]
-      }
-      if {[llength $earlier] > 0} {
-        append report ", earliest sink earlier: [join $earlier {, }]"
-      }
-      utl::info FLW 982 $report
-
-      if {$after_late < $before_late && $block_after <= $block_before + 0.05 && $later == 0 &&
-          [llength $earlier] == 0} {
-        set current $after
-        set current_earliest $after_earliest
+      if {[judge_edit $branch_name $kind [llength $buffers] [dict get $group entries]]} {
         if {$kind eq "taken out"} {
           odb::dbInst_destroy $branch
           odb::dbNet_destroy $branch_net
@@ -428,6 +438,92 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
       }
     }
     utl::info FLW 979 "$kept of [dict size $groups] branch buffers changed for late sinks"
+
+    # Late sink buffers onto an earlier branch
+    # A sink buffer whose sinks are still late moves onto the nearest branch
+    # net (one that drives buffers, not a trunk net) within
+    # ECO_REPARENT_REACH um whose driver the placement estimate reaches at
+    # least 20 ps before the sink buffer's own feed, the latest first, each
+    # move judged on every sink like the edits above. On run top-23's base
+    # route an L2 bank SRAM hung beside the leaf nearest to it was the latest
+    # sink (387.2 ps at SS), behind the repair buffer above.
+    set late_time [dict create]
+    set late_entries [dict create]
+    foreach entry $late {
+      lassign $entry pin clock
+      set time [expr {[dict get $current [get_full_name $pin] $clock slow] + [offset $pin slow late]}]
+      set sink_buffer [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+      if {$time <= $limit || $sink_buffer eq "NULL" || ![string match BUF* [[$sink_buffer getMaster] getName]]} {
+        continue
+      }
+      set key [$sink_buffer getName]
+      if {![dict exists $late_time $key] || $time > [dict get $late_time $key]} {
+        dict set late_time $key $time
+      }
+      dict lappend late_entries $key $entry
+    }
+    set order [lsort -real -decreasing -stride 2 -index 1 $late_time]
+    set reach [expr {$::env(ECO_REPARENT_REACH) * [$block getDbUnitsPerMicron]}]
+    set moved_buffers 0
+    foreach {key time} $order {
+      set sink_buffer [$block findInst $key]
+      set feed [[$sink_buffer findITerm A] getNet]
+      set feed_driver [driver_of $feed]
+      if {$feed_driver eq "NULL"} {
+        continue
+      }
+      estimate_parasitics -placement
+      update_arrivals
+      set feed_pin [get_pins -quiet [$feed_driver getName]/Y]
+      set feed_time [expr {$feed_pin eq "" ? "" : [clock_arrival $feed_pin slow core_clk]}]
+      if {$feed_time eq ""} {
+        continue
+      }
+      lassign [$sink_buffer getLocation] x y
+      set best NULL
+      set best_distance 0
+      foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL" ||
+            [$output getNet] eq $feed || $inst eq $sink_buffer || [trunk_net [$output getNet]]} {
+          continue
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance > $reach || ($best ne "NULL" && $distance >= $best_distance)} {
+          continue
+        }
+        set net [$output getNet]
+        set branch 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set branch 1
+          }
+        }
+        if {!$branch} {
+          continue
+        }
+        set there [get_pins -quiet [$inst getName]/Y]
+        set time_there [expr {$there eq "" ? "" : [clock_arrival $there slow core_clk]}]
+        if {$time_there ne "" && $time_there < $feed_time - 20} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      if {$best eq "NULL"} {
+        utl::info FLW 953 "$key left, since no branch net within reach is 20 ps earlier than its feed"
+        continue
+      }
+      [$sink_buffer findITerm A] connect $best
+      if {[judge_edit $key "moved onto [$best getName]" 1 [dict get $late_entries $key]]} {
+        incr moved_buffers
+        utl::info FLW 977 "$key moved onto [$best getName]"
+      } else {
+        [$sink_buffer findITerm A] connect $feed
+        utl::info FLW 978 "$key left as it was"
+      }
+    }
+    utl::info FLW 954 "$moved_buffers of [dict size $late_time] late sink buffers moved onto an earlier branch"
     read_extraction
   }
 }
