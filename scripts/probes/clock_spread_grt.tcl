@@ -2,16 +2,12 @@
 #
 # Run on the global routes (5_1_grt.odb) of runs top-21 and top-22 and of two
 # tree-step trials on top-22's placement, at commits f59d6ca and 593a407, for
-# the run record of top-22. Run as an ORFS RUN_SCRIPT with
+# the run record of top-22, and of trials 3 and 4 at commit f920d77 for the
+# record of top-23. Run as an ORFS RUN_SCRIPT with
 # PROBE_ODB=5_1_grt.odb. The engine sinks count the middle of the engine
 # tree (99 ps at SS). FLOW_SCRIPTS names flow/scripts.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(FLOW_SCRIPTS)/clock_arrival.tcl
-load_design $::env(PROBE_ODB) 4_cts.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-update_arrivals
+source [file join [file dirname [info script]] grt_design.tcl]
 
 set registers {}
 set engines {}
