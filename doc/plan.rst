@@ -404,12 +404,13 @@ top-11 CTS, global-route parasitics):
        branches moved to the middle of their leaves
      - 140 to 220
    * - Gated branches
-     - ICGx3 (SLVT) and its own two levels, padded by the tree builder to
-       the register tree
+     - ICGx3 (SLVT) and its own two levels; from commit f920d77 the tree
+       step takes out the delay buffers that the tree builder pads them with
      - as the register tree
    * - Engine pins
-     - the tree builder's macro branch from the trunk's end; the ECO's
-       clock pass takes out one delay buffer and copies one branch buffer
+     - the tree builder's macro branch from the trunk's end, without its
+       delay buffers from commit f920d77; in run top-19 the ECO's clock
+       pass took out one delay buffer and copied one branch buffer
      - 218.1 to 225.2 at sign-off (run top-19)
    * - Engine's own tree
      - SLVT root, one level and the leaves, 30 to 40 registers a leaf

@@ -461,6 +461,28 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 41,857 final (sign-off's count, trees and hold buffers included)
      - 56.3% final
      - :doc:`mend-run`
+   * - top-23
+     - aldeburgh_corr
+     - ``make signoff`` in a fresh clone of f920d77 (tree step: repair buffers moved with the leaf parents, the tree builder's delay buffers on the engine and clock gate branches taken out); engine ``SIGNOFF PASS``; top fails ``clocks`` (``core_clk`` port skew 55.9 ps against 41.65) and ``record`` (setup); the ECO's clock pass left the latest group (an L2 bank SRAM at 387.2 ps on the flow's extraction); IR 1.43%
+     - +6.5
+     - 0
+     - +5.3 (FF, both modes)
+     - none
+     - 0
+     - 40,548 final (sign-off's count, trees and hold buffers included)
+     - 56.1% final
+     - :doc:`mend-run`
+   * - top-23b
+     - aldeburgh_corr
+     - top-23's build up to the base route copied into a clone of 5ce0bb3, whose ECO clock pass moves late sink buffers onto an earlier branch net, then the ECO, sign-off, own checks and views; engine ``SIGNOFF PASS``; top fails only ``clocks`` (``core_clk`` port skew 52.3 ps at SS, 28 of 479 port registers over); IR 1.43%
+     - +33.1
+     - 0
+     - +4.7 (FF, both modes)
+     - none
+     - 0
+     - 40,542 final (sign-off's count, trees and hold buffers included)
+     - 56.1% final
+     - :doc:`mend-run`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the engine
 outlines (eight up to top-10, six from top-11) over the core, as the plan

@@ -1,9 +1,10 @@
-Release 1.1.1 mends (runs top-20 to top-22)
-===========================================
+Release 1.1.1 mends (runs top-20 to top-23b)
+============================================
 
 Three faults of release 1.1 were mended in the RTL, and the mended design was
 laid out by new runs rather than by a change on release 1.1's layout. Runs
-top-20 to top-21b laid out the first two mends, and run top-22 all three.
+top-20 to top-21b laid out the first two mends, and runs top-22 to top-23b
+all three.
 
 The faults and their tests
 --------------------------
@@ -387,7 +388,7 @@ gives ``SIGNOFF PASS`` as before. The top fails sign-off's ``clocks`` and
 The Gray pointers, scan shift (17 of 17), four-state simulation (13 of 13),
 SLVT share (8.1%), reset sweep table and the bench on the gate-level
 netlists passed. The layout is in ``aldeburgh_corr_top22.png``. The result
-tables under runs/ stay those of run top-21b.
+tables under runs/ stayed those of run top-21b until run top-23b.
 
 Cause
 ~~~~~
@@ -474,3 +475,221 @@ top-21 at the median and the 99th percentile, but its latest sink would still co
 global routing to sign-off held for it, and it was not carried further.
 Neither change was taken into the flow. No new layout of release 1.1.1 was
 started.
+
+The tree step for run top-23
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more trials on top-22's placement were judged the same way
+(``scripts/probes/clock_spread_grt.tcl`` for the spread,
+``scripts/probes/clock_leaves.tcl`` with ``PROBE_ODB`` for the latest leaves and the tree
+above them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Median (ps)
+     - 99th percentile (ps)
+     - Latest (ps)
+     - Sinks over 345 ps
+     - Engines, pin plus 99 ps (ps)
+   * - Run top-21
+     - 326.6
+     - 377.4
+     - 399.7
+     - 500
+     - 354.7 to 410.5
+   * - Run top-22
+     - 347.0
+     - 435.6
+     - 453.5
+     - 2,927
+     - 372.0 to 422.1
+   * - Trial 3 on top-22's placement
+     - 332.1
+     - 387.3
+     - 418.5
+     - 934
+     - 367.7 to 398.1
+   * - Trial 4 on top-22's placement
+     - 334.2
+     - 394.7
+     - 419.5
+     - 1,109
+     - 338.1 to 394.7
+
+Trial 2 had left two groups late: the gated registers of the status and
+configuration crossings (408 to 414 ps) and the south-east leaves behind
+``clkbuf_3_4_0`` (407 to 411 ps). The macro tree of run top-22 shows where
+the first came from. The tree builder's ``delaybuf_5`` stood between the
+trunk and the macro root, in front of every engine and both clock gates, and
+``delaybuf_2`` in front of engine 2 and the configuration gate, besides
+three more like the three of run top-21 (five in all after the trunk step
+removed one, against three).
+
+Trial 3 is trial 2 with the padding removed as in trial 1: every delay
+buffer of ``core_clk`` comes out after the trunk is built, and stages go
+back ahead of the engines only while that brings their estimated arrival
+(pin plus the middle of the engine tree) nearer to the register median. The
+engines stood at 319.8 ps against a median of 287.8 ps without any, so none
+went back. The gated registers left the list of late groups, and the latest
+sinks were the L2 bank SRAM ``u_bank_l2_s1_a`` (418.5 ps) and the leaves
+behind the repair buffer ``wire8532`` (385 to 393 ps). Trial 3 differs from
+trial 1 only in leaving the buffers above the leaf parents where the tree
+builder put them, so trial 1's centring of those levels is what made it
+slower.
+
+Trial 4 is trial 3 with the buffers above the leaf parents moved to the
+middle of the buffers they drive where that shortens their longest wire
+path from their driver to a load. Four third-level buffers moved (the
+longest path of ``clkbuf_3_4_0`` from 163 um to 71 um), but the south-east
+leaves came out 15 ps later than in trial 3, and it was not taken.
+
+Trial 3 went into the flow (commit f920d77): ``flow/scripts/post_cts.tcl``
+moves the repair buffers with the leaf parents, and ``CLOCK_TRUNK``'s stage
+count is ``auto``.
+
+Run top-23
+----------
+
+Run top-23 is ``make signoff`` in a fresh clone of commit f920d77, with an
+empty build folder. Its placement is top-22's, and its tree that of trial 3:
+the spread probe on its global route gives trial 3's figures to the tenth
+of a picosecond.
+The engine gives ``SIGNOFF PASS``. The top fails sign-off's ``clocks`` and
+``record`` checks:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.055877 ns (at most 0.04165), u_chan_mgr.u_incr_receiver.word[43]$_DFFE_PP_/CLK at 0.3636, mean 0.3077; 54 of 479 port registers over
+   fail setup_slack_ns: 0.006498, recorded as 0.031518 (within 0.0167)
+   SIGNOFF FAIL aldeburgh_corr (not signed off): 27 passed; failed: clocks, record
+
+On the base route, with the flow's extraction at SS, only the tree
+builder's repair buffer ``wire8532`` was still late: its six leaves at 355
+to 364 ps and the L2 bank SRAM ``u_bank_l2_s1_a``, whose buffer hangs on
+the same net, at 387.2 ps (``scripts/probes/clock_leaves.tcl``). The ECO's
+clock pass found 209 of 6,859 sinks over 345 ps and changed nothing: every
+load of ``wire8532`` was late, so it had no edit for it. After the ECO the
+clock window step read 266.1 to 387.5 ps at SS on the flow's extraction.
+
+The ECO's clock pass
+~~~~~~~~~~~~~~~~~~~~
+
+Two edits were added to the clock pass (commits fbddc8e and 5ce0bb3):
+
+- A branch buffer whose loads are all late moves onto its own driver's
+  input net. For ``wire8532`` it was predicted to take the group from
+  387.2 to 369.3 ps but to push six SRAM sinks on the neighbouring branch
+  past 350 ps, so the judgement refused it.
+- A sink buffer still late after the branch edits moves onto the nearest
+  branch net within 60 um (``ECO_REPARENT_REACH``) that the estimate
+  reaches at least 20 ps before its own feed, the latest first. Each move
+  is judged on every sink like the other edits, by one procedure.
+
+On top-23's base route the second edit moved the SRAM's buffer and four of
+the six leaves (``_58`` to ``_61``) onto ``clknet_4_7_0``. It predicted the
+block's latest sink to fall from 387.2 to 348.7 ps at SS. It refused
+``_56`` (the nearest earlier net was the dump queues' branch, which would
+have made it the earliest sink at 211 ps) and ``_57`` (the block's latest
+would have risen 0.2 ps).
+
+Run top-23b
+-----------
+
+Run top-23b copies top-23's build up to the base route (engine and top)
+into a clone of commit 5ce0bb3 and runs the ECO (``make`` of the ECO's GDS),
+sign-off of both levels, the project's own checks and the hand-off views,
+as ``make signoff`` does after the base route (1 h 19 min for the ECO).
+Commit 5ce0bb3 differs from f920d77 only in the ECO's clock pass and the
+ECO variable ``ECO_REPARENT_REACH``, which no stage before the ECO reads,
+but the run is not one ``make signoff`` from an empty folder.
+
+The engine gives ``SIGNOFF PASS``. The top passes every check of sign-off
+but ``clocks``:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.052258 ns (at most 0.04165), u_chan_mgr.u_incr_receiver.word[1]$_DFFE_PP_/CLK at 0.348, mean 0.2957; 28 of 479 port registers over
+   fail port_skew/func/TT/core_clk: 0.045793 ns (at most 0.04165), ...; 24 of 479 port registers over
+   fail port_skew/func/FF/core_clk: 0.041922 ns (at most 0.04165), ...; 2 of 479 port registers over
+   SIGNOFF FAIL aldeburgh_corr (not signed off): 28 passed; failed: clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top, sign-off)
+     - Top-22
+     - Top-23
+     - Top-23b
+   * - Setup, SS (ps)
+     - +12.5
+     - +6.5
+     - +33.1
+   * - Hold, FF, both modes (ps)
+     - +5.0
+     - +5.3
+     - +4.7
+   * - Mean ``core_clk`` arrival at the registers, SS (ps)
+     - 314.3
+     - 307.7
+     - 295.7
+   * - Port skew of ``core_clk``, SS (ps)
+     - 47.1
+     - 55.9
+     - 52.3
+   * - Clock skew, sign-off's figure (ps)
+     - 85.6
+     - 83.7
+     - 75.0
+   * - IR drop, worst rail
+     - 1.43%
+     - 1.43%
+     - 1.43%
+   * - Power at TT, workload (mW)
+     - 203.9
+     - 203.4
+     - 204.3
+   * - Cell area (um2)
+     - 5638.8
+     - 5532.7
+     - 5532.2
+   * - Cells
+     - 41,857
+     - 40,548
+     - 40,542
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+     - 0, pass
+
+The clock window step read 273.3 to 348.3 ps at SS (spread 75.0 ps) and
+196.2 to 269.3 ps at FF on the flow's extraction after the ECO. Every own
+check passed: the own clock report gives 349.6, 296.5 and 270.7 ps of
+insertion and 76.3, 73.7 and 74.5 ps of skew at SS, TT and FF, its latest
+sink an engine register behind ``g_engine[4]``, whose tree now reads 100 to
+114 ps past the pin at SS (88 to 107 ps in run top-22). Flat timing gives
++11.5 ps of setup at SS (``incr_axis_tvalid``) and +4.7 ps of hold at FF.
+Scan shift passed 17 of 17 chains, the four-state simulation 13 of 13, the
+SLVT share was 8.3%, and the Gray pointer, reset sweep and timing tables
+under runs/ are now top-23b's. The layout is in
+``aldeburgh_corr_top23b.png``.
+
+Run top-23's own clock report gave 387.5 ps of insertion at SS (the SRAM
+``u_bank_l2_s1_a``) and 107.0 ps of skew, and its flat setup was -11.2 ps
+at SS.
+
+Port skew
+~~~~~~~~~
+
+The incoming stream's 277 registers (``u_chan_mgr.u_incr_receiver``) are
+clocked from 277.8 to 348.0 ps at SS (own clock report), and the latest of
+them count as port registers, while taking the delay buffers out moved the
+mean arrival that sign-off counts port skew from down by 19 ps against run
+top-22 (295.7 against 314.3 ps). The ECO's clock pass had tried to split
+``clkbuf_4_13_0`` for some of them and refused, since four other sinks would
+have passed 350 ps. No step of the flow judges port
+registers against that mean: the clock pass triggers at 345 ps absolute,
+and the clock window step at the spread of all sinks. The next step is a
+clock pass trigger for port registers more than the port-skew limit, less
+a margin, from the mean arrival, with the same edits.

@@ -22,12 +22,11 @@ own check passes. Three faults of its RTL are mended on main (release
 sample 1, a core reset could reload the status holding register while the
 ring side captured it, and a commit 126 or 127 cycles after a block's due
 time lost its epoch to a blank block. Release 1.1.1 is not signed off. Its
-layout, run top-22 (commit 2303b1f), gives `SIGNOFF PASS` for the engine,
-but the top fails sign-off's `clocks` and `record` checks, and the own
-clock report misses insertion (384.7 ps at SS) and skew (105.1 ps). The
-clock tree of that run came out slower than in runs top-21 and top-21b of
-the first two mends, whose trees met the insertion and skew limits. See the
-section below and [runs/mend-run.rst](runs/mend-run.rst).
+latest layout, run top-23b (the base route of run top-23, commit f920d77,
+with the ECO and sign-off at commit 5ce0bb3), gives `SIGNOFF PASS` for the
+engine, and the top passes every check of sign-off but `clocks`: the
+`core_clk` port skew is 52.3 ps at SS against 41.65 ps. See the section
+below and [runs/mend-run.rst](runs/mend-run.rst).
 
 ## Targets and results (release 1.1)
 
@@ -111,34 +110,54 @@ check and every check of sign-off but `record` (cell area 2.0% over run
 top-19's figure). The record was renewed from top-21b's layout (setup
 +31.5 ps, cell area 5551.7 um2).
 
-Run top-22 is `make signoff` in a fresh clone of commit 2303b1f, which holds
-all three mends (3 h 24 min). Figures from top-22:
+Run top-22 (`make signoff` of commit 2303b1f, all three mends) missed the
+clock insertion and skew, sign-off's `core_clk` port skew and the recorded
+setup, because the tree builder hung five leaves on a slow repair buffer
+and padded the engine and clock gate branch with two more delay buffers
+than in run top-21. Two changes followed, each judged on top-22's
+placement before a full run:
 
-| Target | Limit | Run top-22 |
+- The tree step (`flow/scripts/post_cts.tcl`, commit f920d77) moves the
+  tree builder's repair buffers to the middle of their leaves with the
+  other leaf parents, and takes the tree builder's delay buffers off the
+  engine and clock gate branches (`CLOCK_TRUNK`'s stage count is `auto`:
+  stages go back ahead of the engines only while that brings them nearer
+  to the register median, and none did). At global routing the latest sink
+  came from 453.5 to 418.5 ps and the sinks over 345 ps from 2,927 to 934.
+- The ECO's clock pass (`flow/scripts/eco_clock.tcl`, commit 5ce0bb3)
+  moves a sink buffer that is still late onto the nearest branch net within
+  60 um that the estimate reaches at least 20 ps earlier, each move judged
+  on every sink.
+
+Run top-23 is `make signoff` in a fresh clone of f920d77 (3 h 48 min). Its ECO
+could not correct the last late group (an L2 bank SRAM at 387.2 ps on the
+flow's extraction), and the top failed `clocks` (port skew 55.9 ps) and
+`record` (setup +6.5 ps). Run top-23b takes top-23's build up to the base
+route into a clone of 5ce0bb3 and runs the ECO, sign-off, the own checks and
+the views again. Commit 5ce0bb3 changes only the ECO's clock pass and one
+ECO variable, but the run is not a single `make signoff` from an empty
+folder. Figures from top-23b:
+
+| Target | Limit | Run top-23b |
 |---|---|---|
-| Setup at SS, top | met | +12.5 ps |
-| Hold at FF, top, both modes | met | +5.0 ps |
-| Flat setup and hold, both levels (own script) | met | -8.7 ps at SS (`incr_axis_tvalid`), missed; +5.0 ps at FF |
-| Insertion across both levels (own script) | 350 ps | 384.7 ps at SS (bank SRAM `u_bank_l2_s1_a`), missed; 327.2 at TT, 299.1 at FF |
-| Skew across both levels (own script) | 80 ps | 105.1, 100.1 and 99.1 ps, missed |
-| Sign-off's `clocks` | port skew within 41.65 ps | `core_clk` 47.1 ps at SS (11 of 479 port registers over), missed |
-| Sign-off's `record` | within 2% | setup +12.5 ps against +31.5, missed |
-| Static IR drop, top | 1.5% | VDD 1.43%, VSS 1.37% |
+| Setup at SS, top | met | +33.1 ps |
+| Hold at FF, top, both modes | met | +4.7 ps |
+| Flat setup and hold, both levels (own script) | met | +11.5 ps at SS (`incr_axis_tvalid`), +4.7 ps at FF |
+| Insertion across both levels (own script) | 350 ps | 349.6 ps at SS (an engine register behind `g_engine[4]`), 296.5 at TT, 270.7 at FF |
+| Skew across both levels (own script) | 80 ps | 76.3, 73.7 and 74.5 ps |
+| Sign-off's `clocks` | port skew within 41.65 ps | `core_clk` 52.3 ps at SS, 45.8 at TT, 41.9 at FF (28, 24 and 2 of 479 port registers over), missed |
+| Sign-off's `record` | within 2% | met (setup +33.1 ps against +31.5, cell area 5532.2 um2 against 5551.7) |
+| Static IR drop, top | 1.5% | 1.43% |
 | Engine | all | `SIGNOFF PASS`, figures as in run top-19 |
-| DRC, LVS, Gray pointers, scan shift, four-state, SLVT share, bench and gate-level runs | as above | all met |
-| Power at TT, workload | none | 203.9 mW |
+| DRC, LVS, Gray pointers, scan shift, four-state, SLVT share, bench and gate-level runs | as above | all met (scan 17 of 17, four-state 13 of 13, SLVT 8.3%) |
+| Power at TT, workload | none | 204.3 mW |
 
-Five leaves of the register tree hang on a repair buffer of the tree
-builder and reach 390 to 404 ps on the base route, and the builder padded
-the engine and clock gate branch with two more delay buffers than in run
-top-21. The ECO's clock pass and the clock window step cannot bring such
-whole branches back. Two trials of the tree step on top-22's placement were
-judged at global routing. Centring every branch buffer over its loads and
-removing the padding made the tree slower, and moving the repair buffers
-to the middle of their leaves won back only about 40% of the loss, so
-neither was taken. The layout is in
-[runs/aldeburgh_corr_top22.png](runs/aldeburgh_corr_top22.png). The result
-tables under runs/ remain those of run top-21b.
+The late port registers are the incoming stream's (`u_incr_receiver`), up
+to 348.0 ps at SS against a mean arrival of 295.7 ps. Taking the delay
+buffers out moved that mean 19 ps earlier than in run top-22, and no step
+of the flow judges port registers against it. The layout is in
+[runs/aldeburgh_corr_top23b.png](runs/aldeburgh_corr_top23b.png), and the
+result tables under runs/ are those of run top-23b.
 
 ## Release 1.2, deferred
 
@@ -196,7 +215,7 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on the sources (15 checks, 18 min 24 s on commit 593a407 in a fresh clone with an empty HOME, beside a tree trial on 8 threads) |
+| `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on the sources (15 checks, 41 min 15 s on commit 5ce0bb3 in a fresh clone with an empty HOME, beside two ECO and sign-off runs on 8 threads each; 20 min 29 s on f920d77 beside one full run) |
 | `make place-engine`, `make place-top` | each level through placement |
 | `make route-engine`, `make route-top` | each level to GDS; a GDS is streamed again only when its final DEF is newer |
 | `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl` in three passes: clock sinks on the routed extraction, functional repair, scan-shift repair and route; then the threshold-voltage step, the clock window step and the hold swaps), whose result sign-off reads |
@@ -209,18 +228,35 @@ A full `make signoff` took 2 h 35 min (run top-14) and 2 h 14 min (run
 top-15) on 15 cores (engine on 5 threads, top on 8). With the ECO's clock
 pass and its extra route it took 3 h 32 min (run top-19, including the
 own checks and the hand-off views), 3 h 10 min in run top-20, 3 h 5 min in
-run top-21 and 3 h 24 min in run top-22.
+run top-21, 3 h 24 min in run top-22 and 3 h 48 min in run top-23 (beside
+a second ECO and sign-off for most of its ECO).
 
 ## Open items
 
-- Release 1.1.1 is not signed off. Its layout (run top-22) misses the
-  clock insertion and skew, sign-off's `core_clk` port skew, flat setup at
-  SS and the recorded setup slack, because the tree builder's result on that
-  placement is slower than in runs top-21 and top-21b. The flow has no step
-  that rebuilds a slow branch of the tree, and the two trials of such a
-  step did not bring it back ([runs/mend-run.rst](runs/mend-run.rst)). A new
-  layout of the three mends is still to be made, after which
-  `doc/integration.rst` takes its figures.
+- Release 1.1.1 is not signed off. Its latest layout (run top-23b) misses
+  sign-off's `core_clk` port skew (52.3 ps at SS against 41.65 ps, the
+  incoming stream's registers), and every other check of both levels and
+  every own check passes. No step of the flow judges port registers against
+  the mean arrival that the port skew counts from. The next step is a clock
+  pass trigger for port registers that lie more than the limit, less a
+  margin, from that mean, and then a new layout, after which
+  `doc/integration.rst` takes its figures
+  ([runs/mend-run.rst](runs/mend-run.rst)).
+- Run top-23b is not one `make signoff` from an empty folder: it took run
+  top-23's base route (commit f920d77) and ran the ECO and sign-off at
+  commit 5ce0bb3, which changes only the ECO's clock pass.
+- The own clock report of run top-23b meets the insertion with 0.4 ps to
+  spare at SS. Its latest sinks are engine registers: without the delay
+  buffers the engine trees read 100 to 114 ps past their pins at SS (88 to
+  107 ps in run top-22), which the ECO's clock pass does not see, because
+  it counts the engine trees as `ECO_ENGINE_TREE` from run top-16.
+- The clock pass's edit that moves a branch buffer whose loads are all late
+  onto its driver's input net was refused in both runs where it was tried
+  (top-23b, and the same database before the second edit was added), so it
+  has not changed a layout.
+- The clock pass judges its moves of late sink buffers on placement
+  estimates; in run top-23b it predicted 348.7 ps for the latest register
+  or SRAM sink and the window step read 348.3 ps on the routed extraction.
 - In run top-21b one of the ECO's clock buffers (`eco_branch_0`) still ends
   1.8 um past its bound after the clock pass's three rounds of moves and
   legalization, and the tree's `clkbuf_4_13_0` 0.2 um. Neither is among
