@@ -118,7 +118,7 @@ index fea64ba..7da994b 100644
      for name, function in sorted(globals().items()):
          if name.startswith("test_") and callable(function):
 diff --git a/tb/aldeburgh_corr_tb.sv b/tb/aldeburgh_corr_tb.sv
-index 2f54dd4..5c3440b 100644
+index 0302a80..2c4bef2 100644
 --- a/tb/aldeburgh_corr_tb.sv
 +++ b/tb/aldeburgh_corr_tb.sv
 @@ -18,6 +18,17 @@ module aldeburgh_corr_tb;
@@ -855,7 +855,7 @@ index 2f54dd4..5c3440b 100644
      if (epoch_used(jumped))
        report_error($sformatf("epoch %0d, cut by the early markers, reached the engines", jumped));
      for (int j = jumped + 1; j <= jumped + 3; j++)
-@@ -1796,15 +2213,46 @@ module aldeburgh_corr_tb;
+@@ -1878,15 +2295,46 @@ module aldeburgh_corr_tb;
      check_drops();
    endtask
  
@@ -903,7 +903,7 @@ index 2f54dd4..5c3440b 100644
      // Registers
      ring_read(8'h0c, value);
      ring_access(2'd1, 6'd0, REG_ID, 16'h1234, value);
-@@ -1836,7 +2284,10 @@ module aldeburgh_corr_tb;
+@@ -1918,7 +2366,10 @@ module aldeburgh_corr_tb;
        if (scoreboard.block_source[k] == complete + 2 || scoreboard.block_source[k] == complete + 3)
          $display("epoch %0d used tone version %0d", scoreboard.block_source[k], scoreboard.block_tone[k]);
  
@@ -915,7 +915,7 @@ index 2f54dd4..5c3440b 100644
      bytes[0] = {2'd2, 6'd0};
      bytes[1] = REG_ID;
      bytes[2] = 8'h00;
-@@ -1853,18 +2304,27 @@ module aldeburgh_corr_tb;
+@@ -1935,18 +2386,27 @@ module aldeburgh_corr_tb;
      complete = complete_epoch();
      @(posedge ring_clk);
      ring_max_gap = 0;
@@ -943,7 +943,7 @@ index 2f54dd4..5c3440b 100644
      write_config();
      wait_blocks(3);
      close_blocks();
-@@ -1880,22 +2340,29 @@ module aldeburgh_corr_tb;
+@@ -2056,25 +2516,32 @@ module aldeburgh_corr_tb;
    //                the sequencer at every block
    //   reset_sweep  twenty full resets with new lane phases and skews of up to
    //                eight samples, one bank address per epoch sample, each
@@ -973,13 +973,16 @@ index 2f54dd4..5c3440b 100644
 +  //                a buffer absorbs, which run each lane's buffer full in turn,
 +  //                then each lane stalled while the others run full
    //   defer        a commit in the last 128 cycles of a blank block, then
-   //                tone increment copies while aligned, one band at a time
+   //                tone increment copies while aligned, one band at a time,
+   //                then blank_race
+   //   blank_race   lanes reset together and back with late clocks, so the
+   //                first commit lands 127, then 126 cycles after a due time
 +  // Every read of ALIGN_CAUSE between two equal reads of ALIGN_LOSS has its
 +  // tag checked against the count.
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
-@@ -1922,6 +2389,7 @@ module aldeburgh_corr_tb;
+@@ -2112,6 +2579,7 @@ module aldeburgh_corr_tb;
      case (name)
        "reset_sweep": limit_ns = 1_200_000;
        "core_reset": limit_ns = 800_000;
@@ -987,7 +990,7 @@ index 2f54dd4..5c3440b 100644
        default: limit_ns = 400_000;
      endcase
      void'($value$plusargs("limit_ns=%d", limit_ns));
-@@ -1980,6 +2448,7 @@ module aldeburgh_corr_tb;
+@@ -2170,6 +2638,7 @@ module aldeburgh_corr_tb;
      $display("test %s, seed %0d, core period %0d ps, lane period %0d ps", test_name, seed, period_ps,
               12 * period_ps);
      run_test(test_name);

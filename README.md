@@ -170,9 +170,9 @@ stage's scripts stay in `eco/`, with its sign-off configuration
 `signoff/aldeburgh_corr_change.toml`, outside `make signoff` and CI. They
 ran at commit 7cd4f5e, where `make change-sources`, `make change-synth`,
 `make change-top` and `make change-signoff` call them on release 1.1's
-databases. The patches still apply to the current sources (`git apply
---check`, and the bench patch was brought up to the new test list), but the
-stage has not been run on release 1.1.1's layout. What ran is recorded in
+databases. All three patches apply to the current sources (`git apply
+--check`; the bench and model patch is brought up to the bench's current
+test list), but the stage has not been run on release 1.1.1's layout. What ran is recorded in
 [runs/change.rst](runs/change.rst): the bench, coverage and mutants on the
 patched sources, and the identifier change alone routed and signed off
 except for corner-spacing markers that the held-net route leaves against
