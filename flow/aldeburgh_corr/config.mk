@@ -87,15 +87,22 @@ export ECO_CLOCK_SLEW = 45
 # extraction gets an earlier driver, 5 ps inside the 350 ps insertion limit,
 # and no edit may take a sink at or under that limit over it.
 # An engine's clock pin counts with its own tree's latency past the pin,
-# earliest and latest (run top-16, own clock report on the base route). The
-# far memories are taken to within 10 ps under the top's register median.
+# earliest and latest (run top-23b, own clock report; 88 to 110 ps on run
+# top-16, before the tree builder's delay buffers came out). The far
+# memories are taken to within 10 ps under the top's register median.
 export ECO_LATE_CLOCK = 345
 export ECO_CLOCK_LIMIT = 350
-export ECO_ENGINE_TREE = slow {88 110} fast {61 78}
+export ECO_ENGINE_TREE = slow {100 114} fast {68 80}
 export ECO_BRANCH_WINDOW = 10
 # A sink buffer still late after the branch edits may move onto a branch net
 # whose driver stands within this many um of it (eco_clock.tcl).
 export ECO_REPARENT_REACH = 60
+# A port register later than core_clk's mean arrival plus this many ps gets
+# an earlier sink buffer in the ECO and an SLVT leaf in the clock window
+# step: 7.65 ps inside sign-off's port window of 5% of the period (41.65 ps),
+# for the placement estimate's error on a moved leaf (up to 8.5 ps later at
+# sign-off than predicted on run top-23b).
+export ECO_PORT_WINDOW = 34
 
 # Setup margin for the threshold-voltage swaps after the ECO route, on the
 # flow's extraction. Flat timing reads an input port path about 18 ps worse

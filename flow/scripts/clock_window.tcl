@@ -6,7 +6,9 @@
 # (run top-20: 85.9 ps at SS against 80 ps, with the latest sinks on SLVT
 # buffers already). This step swaps leaf buffers between flavours, which share
 # one layout, so the routing stays as it is:
-# - a leaf of a sink later than ECO_LATE_CLOCK at the slow corner to SLVT;
+# - a leaf of a sink later than ECO_LATE_CLOCK at the slow corner, or of a
+#   port register later than core_clk's mean arrival plus ECO_PORT_WINDOW at
+#   either corner, to SLVT;
 # - a leaf of a sink earlier than the latest sink less CLOCK_WINDOW, at
 #   either corner, one flavour slower (SLVT to LVT, then LVT to RVT), which
 #   clocks its registers a few ps later.
@@ -69,6 +71,34 @@ proc report_window {label state} {
  hold [format %.1f [worst_slack -min]] ps"
 }
 
+# Port registers about core_clk's mean arrival at its registers, at each
+# corner (sign-off's port window is 5% of the period)
+set ports {}
+if {[env_var_exists_and_non_empty ECO_PORT_WINDOW]} {
+  source /opt/signoff/sdc.tcl
+  set ports [port_registers core_clk]
+}
+proc port_offsets {ports corner} {
+  set mean [mean_clock_arrival core_clk $corner]
+  return [lmap pin $ports {
+    set time [clock_arrival $pin $corner core_clk]
+    expr {$time eq "" ? [continue] : $time - $mean}
+  }]
+}
+proc report_ports {label ports} {
+  if {[llength $ports] == 0} {
+    return
+  }
+  update_arrivals
+  set parts {}
+  foreach corner [dict keys $::env(ECO_ENGINE_TREE)] {
+    set offsets [port_offsets $ports $corner]
+    lappend parts [format "%s mean %.1f ps, %+.1f to %+.1f ps" $corner [mean_clock_arrival core_clk $corner] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+  utl::info FLW 957 "$label: [llength $ports] port registers about core_clk's mean arrival: [join $parts {, }]"
+}
+
 proc leaf_driver {pin} {
   foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
     if {[get_property $other direction] eq "output"} {
@@ -121,6 +151,7 @@ proc latest_of {state} {
 set sinks [window_sinks]
 set state [window $sinks]
 report_window before $state
+report_ports before $ports
 set swapped 0
 
 # Late sinks: their leaves to SLVT
@@ -131,6 +162,21 @@ foreach pin $sinks {
     set leaf [leaf_driver $pin]
     if {$leaf ne ""} {
       dict set late_leaves $leaf 1
+    }
+  }
+}
+foreach corner [dict keys $::env(ECO_ENGINE_TREE)] {
+  if {[llength $ports] == 0} {
+    break
+  }
+  set mean [mean_clock_arrival core_clk $corner]
+  foreach pin $ports {
+    set time [clock_arrival $pin $corner core_clk]
+    if {$time ne "" && $time > $mean + $::env(ECO_PORT_WINDOW)} {
+      set leaf [leaf_driver $pin]
+      if {$leaf ne ""} {
+        dict set late_leaves $leaf 1
+      }
     }
   }
 }
@@ -166,4 +212,5 @@ foreach {from to} {SL L L R} {
 }
 
 report_window "after $swapped swaps" [window $sinks]
+report_ports "after $swapped swaps" $ports
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

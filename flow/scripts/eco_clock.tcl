@@ -222,6 +222,23 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
   utl::info FLW 976 [format "%d of %d clock sinks later than %.1f ps at the slow corner" [llength $late] \
     [llength $entries] $limit]
 
+  # Port registers and the window about core_clk's mean arrival at its
+  # registers, at each corner, on the base route's extraction
+  set port_names {}
+  set port_mean [dict create]
+  if {[env_var_exists_and_non_empty ECO_PORT_WINDOW]} {
+    source /opt/signoff/sdc.tcl
+    foreach corner $::env(CORNERS) {
+      dict set port_mean $corner [mean_clock_arrival core_clk $corner]
+    }
+    set port_names [lmap pin [port_registers core_clk] { get_full_name $pin }]
+  }
+  proc port_outside {times name corner} {
+    global port_mean
+    set offset [expr {[dict get $times $name core_clk $corner] - [dict get $port_mean $corner]}]
+    return [expr {abs($offset) > $::env(ECO_PORT_WINDOW)}]
+  }
+
   proc trunk_net {net} {
     set driver [driver_of $net]
     return [expr {$driver eq "NULL" || [string match clock_trunk_* [$driver getName]]}]
@@ -283,9 +300,10 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
   # The judgement of an edit, on every sink. It keeps the edit (returns 1
   # and takes its predictions as current) only if the group's latest sink
   # gets earlier, the block's latest gets no later, no sink at or under the
-  # limit ends over it, and no clock's earliest sink gets earlier.
+  # limit ends over it, no clock's earliest sink gets earlier, and no port
+  # register inside the port window (below) leaves it at either corner.
   proc judge_edit {subject kind count group_entries} {
-    global current current_earliest extracted estimated entries pins ceiling
+    global current current_earliest extracted estimated entries pins ceiling port_names
     estimate_parasitics -placement
     set after [sink_times $extracted $estimated [arrivals $entries]]
     set before_late -1e9
@@ -301,6 +319,7 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
     set worst_other ""
     set block_before -1e9
     set block_after -1e9
+    set block_latest ""
     dict for {name clocks} $after {
       set pin [dict get $pins $name]
       dict for {clock corners} $clocks {
@@ -310,12 +329,24 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
         set time [expr {[dict get $corners slow] + [offset $pin slow late]}]
         set was [expr {[dict get $current $name $clock slow] + [offset $pin slow late]}]
         set block_before [expr {max($block_before, $was)}]
-        set block_after [expr {max($block_after, $time)}]
+        if {$time > $block_after} {
+          set block_after $time
+          set block_latest $name
+        }
         if {$was <= $ceiling && $time > $ceiling} {
           incr later
           if {$worst_other eq "" || $time > [lindex $worst_other 1]} {
             set worst_other [list $name $time]
           }
+        }
+      }
+    }
+    set outside 0
+    foreach name $port_names {
+      foreach corner $::env(CORNERS) {
+        if {[dict exists $current $name core_clk $corner] && [dict exists $after $name core_clk $corner] &&
+            ![port_outside $current $name $corner] && [port_outside $after $name $corner]} {
+          incr outside
         }
       }
     }
@@ -329,17 +360,20 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
         }
       }
     }
-    set report [format "%s %s for %d sink buffers: group's latest %.1f to %.1f ps, block's latest %.1f to %.1f ps at the slow corner" \
-      $subject $kind $count $before_late $after_late $block_before $block_after]
+    set report [format "%s %s for %d sink buffers: group's latest %.1f to %.1f ps, block's latest %.1f to %.1f ps (%s) at the slow corner" \
+      $subject $kind $count $before_late $after_late $block_before $block_after $block_latest]
     if {$later > 0} {
       append report [format ", %d sinks pushed past the limit (latest %s at %.1f ps)" $later {*}$worst_other]
     }
     if {[llength $earlier] > 0} {
       append report ", earliest sink earlier: [join $earlier {, }]"
     }
+    if {$outside > 0} {
+      append report ", $outside port register arrivals pushed out of the port window"
+    }
     utl::info FLW 982 $report
     if {$after_late < $before_late && $block_after <= $block_before + 0.05 && $later == 0 &&
-        [llength $earlier] == 0} {
+        [llength $earlier] == 0 && $outside == 0} {
       set current $after
       set current_earliest $after_earliest
       return 1
@@ -347,7 +381,58 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
     return 0
   }
 
-  if {[dict size $groups] > 0} {
+  # Branch nets (nets that drive buffers, not trunk nets) whose driver stands
+  # within ECO_REPARENT_REACH um of a sink buffer and which the placement
+  # estimate reaches at least EARLIER ps, and at most LATEST ps, before the
+  # sink buffer's own feed, nearest first, as {net arrival distance}
+  proc nearby_branches {sink_buffer earlier {latest 1e9}} {
+    set block [ord::get_db_block]
+    set feed [[$sink_buffer findITerm A] getNet]
+    set feed_driver [driver_of $feed]
+    if {$feed_driver eq "NULL"} {
+      return {}
+    }
+    estimate_parasitics -placement
+    update_arrivals
+    set feed_pin [get_pins -quiet [$feed_driver getName]/Y]
+    set feed_time [expr {$feed_pin eq "" ? "" : [clock_arrival $feed_pin slow core_clk]}]
+    if {$feed_time eq ""} {
+      return {}
+    }
+    set reach [expr {$::env(ECO_REPARENT_REACH) * [$block getDbUnitsPerMicron]}]
+    lassign [$sink_buffer getLocation] x y
+    set found {}
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL" ||
+          [$output getNet] eq $feed || $inst eq $sink_buffer || [trunk_net [$output getNet]]} {
+        continue
+      }
+      lassign [$inst getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set net [$output getNet]
+      set branch 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set branch 1
+        }
+      }
+      if {!$branch} {
+        continue
+      }
+      set there [get_pins -quiet [$inst getName]/Y]
+      set time_there [expr {$there eq "" ? "" : [clock_arrival $there slow core_clk]}]
+      if {$time_there ne "" && $time_there < $feed_time - $earlier && $time_there >= $feed_time - $latest} {
+        lappend found [list $net $time_there $distance]
+      }
+    }
+    return [lsort -integer -index 2 $found]
+  }
+
+  if {[dict size $groups] > 0 || [llength $port_names] > 0} {
     set pins [dict create]
     foreach entry $entries {
       dict set pins [get_full_name [lindex $entry 0]] [lindex $entry 0]
@@ -463,57 +548,16 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
       dict lappend late_entries $key $entry
     }
     set order [lsort -real -decreasing -stride 2 -index 1 $late_time]
-    set reach [expr {$::env(ECO_REPARENT_REACH) * [$block getDbUnitsPerMicron]}]
     set moved_buffers 0
     foreach {key time} $order {
       set sink_buffer [$block findInst $key]
       set feed [[$sink_buffer findITerm A] getNet]
-      set feed_driver [driver_of $feed]
-      if {$feed_driver eq "NULL"} {
-        continue
-      }
-      estimate_parasitics -placement
-      update_arrivals
-      set feed_pin [get_pins -quiet [$feed_driver getName]/Y]
-      set feed_time [expr {$feed_pin eq "" ? "" : [clock_arrival $feed_pin slow core_clk]}]
-      if {$feed_time eq ""} {
-        continue
-      }
-      lassign [$sink_buffer getLocation] x y
-      set best NULL
-      set best_distance 0
-      foreach inst [$block getInsts] {
-        set output [$inst findITerm Y]
-        if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL" ||
-            [$output getNet] eq $feed || $inst eq $sink_buffer || [trunk_net [$output getNet]]} {
-          continue
-        }
-        lassign [$inst getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance > $reach || ($best ne "NULL" && $distance >= $best_distance)} {
-          continue
-        }
-        set net [$output getNet]
-        set branch 0
-        foreach iterm [$net getITerms] {
-          if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set branch 1
-          }
-        }
-        if {!$branch} {
-          continue
-        }
-        set there [get_pins -quiet [$inst getName]/Y]
-        set time_there [expr {$there eq "" ? "" : [clock_arrival $there slow core_clk]}]
-        if {$time_there ne "" && $time_there < $feed_time - 20} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-      if {$best eq "NULL"} {
+      set found [nearby_branches $sink_buffer 20]
+      if {$found eq ""} {
         utl::info FLW 953 "$key left, since no branch net within reach is 20 ps earlier than its feed"
         continue
       }
+      set best [lindex $found 0 0]
       [$sink_buffer findITerm A] connect $best
       if {[judge_edit $key "moved onto [$best getName]" 1 [dict get $late_entries $key]]} {
         incr moved_buffers
@@ -524,6 +568,125 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK]} {
       }
     }
     utl::info FLW 954 "$moved_buffers of [dict size $late_time] late sink buffers moved onto an earlier branch"
+
+    # Port registers into the port window
+    # Sign-off holds the registers on core_clk's port paths within 5% of the
+    # period (41.65 ps) of the clock's mean arrival at its registers, at every
+    # corner. A sink buffer that drives a port register later than the mean
+    # plus ECO_PORT_WINDOW ps at either corner gets an earlier feed, each try
+    # judged on every sink as above: first its feed's own feed, one stage
+    # earlier, then the branch nets within reach that the estimate reaches at
+    # least 5 ps before its feed, nearest first, leaving out those early
+    # enough to take the group's earliest port register under the window;
+    # four tries at most, stopping at the first that takes its port
+    # registers into the window. A feed buffer left without loads is taken
+    # out. A second round tries the groups still late again, since a move
+    # can lighten the net that another group's try loaded. On run top-23b the incoming stream's registers on two leaves
+    # behind the repair buffer wire8532 were up to 52.3 ps after a mean of
+    # 295.7 ps at SS. The mean is held at its value on the base route's
+    # extraction.
+    if {[llength $port_names] > 0} {
+      set port_moved 0
+      foreach round {1 2} {
+        set port_late [dict create]
+        set port_entries [dict create]
+        set outside 0
+        foreach name $port_names {
+          set late_here 0
+          foreach corner $::env(CORNERS) {
+            if {[dict exists $current $name core_clk $corner] &&
+                [dict get $current $name core_clk $corner] > [dict get $port_mean $corner] + $::env(ECO_PORT_WINDOW)} {
+              set late_here 1
+            }
+          }
+          if {!$late_here} {
+            continue
+          }
+          incr outside
+          set pin [dict get $pins $name]
+          set sink_buffer [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+          if {$sink_buffer eq "NULL" || ![string match BUF* [[$sink_buffer getMaster] getName]]} {
+            continue
+          }
+          set key [$sink_buffer getName]
+          set time [dict get $current $name core_clk slow]
+          if {![dict exists $port_late $key] || $time > [dict get $port_late $key]} {
+            dict set port_late $key $time
+          }
+          dict lappend port_entries $key [list $pin core_clk]
+        }
+        utl::info FLW 955 [format "round $round: %d of %d port registers later than the mean (%s) plus %.1f ps, on %d sink buffers" \
+          $outside [llength $port_names] [join [lmap {corner mean} $port_mean { format "%s %.1f ps" $corner $mean }] ", "] \
+          $::env(ECO_PORT_WINDOW) [dict size $port_late]]
+        foreach {key time} [lsort -real -decreasing -stride 2 -index 1 $port_late] {
+          set sink_buffer [$block findInst $key]
+          set feed [[$sink_buffer findITerm A] getNet]
+          set feed_driver [driver_of $feed]
+          set kept_net $feed
+          set earliest [tcl::mathfunc::min {*}[lmap entry [dict get $port_entries $key] {
+            dict get $current [get_full_name [lindex $entry 0]] core_clk slow
+          }]]
+          set candidates {}
+          if {$feed_driver ne "NULL" && [string match BUF* [[$feed_driver getMaster] getName]]} {
+            set grand [[$feed_driver findITerm A] getNet]
+            if {$grand ne "NULL" && ![trunk_net $grand]} {
+              lappend candidates $grand
+            }
+          }
+          set drop [expr {$earliest - ([dict get $port_mean slow] - $::env(ECO_PORT_WINDOW))}]
+          foreach candidate [nearby_branches $sink_buffer 5 $drop] {
+            lappend candidates [lindex $candidate 0]
+          }
+          foreach net [lrange $candidates 0 3] {
+            [$sink_buffer findITerm A] connect $net
+            if {![judge_edit $key "moved onto [$net getName] for the port window" 1 [dict get $port_entries $key]]} {
+              [$sink_buffer findITerm A] connect $kept_net
+              continue
+            }
+            set kept_net $net
+            utl::info FLW 977 "$key moved onto [$net getName] for the port window"
+            set inside 1
+            foreach entry [dict get $port_entries $key] {
+              foreach corner $::env(CORNERS) {
+                if {[port_outside $current [get_full_name [lindex $entry 0]] $corner]} {
+                  set inside 0
+                }
+              }
+            }
+            if {$inside} {
+              break
+            }
+          }
+          if {$kept_net eq $feed} {
+            utl::info FLW 978 "$key left as it was"
+            continue
+          }
+          incr port_moved
+          set loads 0
+          foreach iterm [$feed getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+              incr loads
+            }
+          }
+          if {$loads == 0 && $feed_driver ne "NULL"} {
+            utl::info FLW 977 "[$feed_driver getName] taken out, since it drives nothing now"
+            odb::dbInst_destroy $feed_driver
+            odb::dbNet_destroy $feed
+          }
+        }
+      }
+      set report {}
+      foreach corner $::env(CORNERS) {
+        set offsets [lmap name $port_names {
+          expr {[dict exists $current $name core_clk $corner] ?
+                [dict get $current $name core_clk $corner] - [dict get $port_mean $corner] : [continue]}
+        }]
+        lappend report [format "%s %+.1f to %+.1f ps" $corner [tcl::mathfunc::min {*}$offsets] \
+          [tcl::mathfunc::max {*}$offsets]]
+      }
+      utl::info FLW 956 "$port_moved sink buffer moves for the port window;\
+ port registers predicted about the mean: [join $report {, }]"
+    }
     read_extraction
   }
 }
