@@ -7,7 +7,7 @@ engines (each a hardened ``corr_engine``) and the channel manager, with 20
 SRAM macros. These notes are for placing it on a chip. The port behaviour is
 in the interface specification, and the structure in the design plan.
 
-The figures come from the release build, run top-19: one ``make signoff``
+The figures come from the release 1.1.1 build, run top-24: one ``make signoff``
 from a clean checkout, with sign-off and the project's own checks (see the
 run table). The SRAMs have only a typical-corner model in the kit,
 so figures that rest on their timing or power are estimates and are marked
@@ -71,11 +71,11 @@ Clocks
 Each clock port drives its own tree inside the block. The table gives the
 insertion delay from the port to the latest register or SRAM clock pin, and
 the skew between the earliest and latest of them, over both levels with
-sign-off's parasitics (``scripts/clock_report.tcl``, run top-19). The mean
-arrival is sign-off's mean over the block's registers (run top-19). Every
+sign-off's parasitics (``scripts/clock_report.tcl``, run top-24). The mean
+arrival is sign-off's mean over the block's registers (run top-24). Every
 clock meets its 350 ps insertion and 80 ps skew limits at all three
-corners; ``core_clk``'s latest sink is the bank SRAM ``u_bank_l2_s0_a`` at
-339.7 ps at SS.
+corners; ``core_clk``'s latest sink is an engine register behind ``g_engine[4]`` at
+348.3 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -88,39 +88,39 @@ corners; ``core_clk``'s latest sink is the bank SRAM ``u_bank_l2_s0_a`` at
      - Mean arrival SS / TT / FF (ps)
    * - ``core_clk``
      - 833 ps
-     - 12,072
-     - 339.7 / 286.3 / 260.4
-     - 65.2 / 60.7 / 59.5
-     - 297.7 / 246.6 / 221.2
+     - 12,079
+     - 348.3 / 295.3 / 269.5
+     - 73.7 / 72.6 / 73.5
+     - 294.5 / 243.6 / 218.4
    * - ``lane0_rclk``
      - 10 ns
      - 296
-     - 98.2 / 77.6 / 67.9
-     - 9.6 / 9.2 / 9.6
-     - 92.7 / 72.1 / 62.0
+     - 95.8 / 74.6 / 64.2
+     - 6.5 / 6.2 / 6.2
+     - 92.6 / 71.7 / 61.4
    * - ``lane1_rclk``
      - 10 ns
      - 296
-     - 104.3 / 81.1 / 69.9
-     - 7.8 / 7.6 / 7.9
-     - 100.0 / 77.0 / 65.8
+     - 104.1 / 80.9 / 69.8
+     - 6.5 / 6.5 / 7.0
+     - 101.2 / 77.9 / 66.6
    * - ``lane2_rclk``
      - 10 ns
      - 296
-     - 131.7 / 102.7 / 89.0
-     - 7.4 / 6.9 / 7.0
-     - 128.0 / 99.2 / 85.3
+     - 133.0 / 103.2 / 89.5
+     - 10.6 / 10.4 / 10.7
+     - 126.1 / 96.6 / 82.7
    * - ``ring_clk``
      - 20 ns
      - 438
-     - 191.6 / 150.4 / 130.2
-     - 23.6 / 21.5 / 20.8
-     - 182.5 / 141.1 / 120.4
+     - 190.3 / 148.6 / 128.1
+     - 21.4 / 18.8 / 17.8
+     - 182.8 / 141.1 / 120.3
 
 Every port budget below counts from the clock's mean arrival at the block's
 registers. The chip's tree should therefore reach each clock pin earlier than
 the chip flops that talk to the block, by the mean arrival of that clock (for
-``core_clk`` about 298 ps at SS). The Liberty views also give
+``core_clk`` about 295 ps at SS). The Liberty views also give
 the block's tree on each clock pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, for tree builders that read them. They are written
 with propagated clocks, so their arcs already hold the block's tree and the
@@ -248,7 +248,7 @@ Power
 -----
 
 At the typical corner over the sustained workload (66 channels a block, every
-engine busy), sign-off gives 204.1 mW for the whole block, of which
+engine busy), sign-off gives 204.3 mW for the whole block, of which
 186.5 mW is in the macros (the six engines and the 20 SRAMs). The SRAMs'
 share is an estimate, because their only model is a typical one. Leakage is
 2.65 mW at the typical corner, and about seven times that at SS.
@@ -300,5 +300,5 @@ Open items
   so the three SPEF views are the same file.
 * The SRAM timing and power rest on the kit's typical-only model, with the
   timing derated twice as much as the cells.
-* Hold at FF is +4.3 ps at sign-off (run top-19), on top of the 10 ps of
+* Hold at FF is +3.7 ps at sign-off (run top-24), on top of the 10 ps of
   hold uncertainty that the constraints assume on ``core_clk``.

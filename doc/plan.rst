@@ -409,9 +409,8 @@ top-11 CTS, global-route parasitics):
      - as the register tree
    * - Engine pins
      - the tree builder's macro branch from the trunk's end, without its
-       delay buffers from commit f920d77; in run top-19 the ECO's clock
-       pass took out one delay buffer and copied one branch buffer
-     - 218.1 to 225.2 at sign-off (run top-19)
+       delay buffers from commit f920d77
+     - 222.0 to 234.5 on sign-off's parasitics (run top-24)
    * - Engine's own tree
      - SLVT root, one level and the leaves, 30 to 40 registers a leaf
        (run engine-9)
@@ -422,10 +421,10 @@ top-11 CTS, global-route parasitics):
      - 287.3 at sign-off (run top-19)
    * - Latest sink, both levels
      -
-     - 339.7 at sign-off (run top-19), against 350
+     - 348.3 on sign-off's parasitics (run top-24), against 350
 
-The final build (run top-19) gives these spans at sign-off, with both
-levels linked:
+The release 1.1.1 build (run top-24) gives these spans on sign-off's
+parasitics, with both levels linked (own clock report):
 
 .. list-table::
    :header-rows: 1
@@ -436,28 +435,28 @@ levels linked:
      - Engine trees past the pin (ps)
      - Insertion and skew (ps)
    * - SS
-     - 274.5 to 339.7
-     - 218.1 to 225.2
-     - 87.7 to 109.1
-     - 339.7 and 65.2
+     - 274.6 to 346.1
+     - 222.0 to 234.5
+     - 99.9 to 113.9
+     - 348.3 and 73.7
    * - TT
-     - 225.6 to 286.3
-     - 184.9 to 192.0
-     - 70.0 to 88.1
-     - 286.3 and 60.7
+     - 222.7 to 294.4
+     - 190.2 to 203.9
+     - 79.1 to 91.4
+     - 295.3 and 72.6
    * - FF
-     - 200.9 to 260.4
-     - 166.3 to 175.8
-     - 60.8 to 77.4
-     - 260.4 and 59.5
+     - 196.0 to 268.5
+     - 174.8 to 189.6
+     - 68.1 to 79.9
+     - 269.5 and 73.5
 
 The dump queue SRAMs sit in the middle of the sinks. On the routed
-extraction the ECO's clock pass gives the late registers behind
-``clkbuf_4_9_0`` a copy of their branch buffer, and brings the engine pins
-in by copying ``clkbuf_1_1__f`` and taking out the delay buffer
-``delaybuf_2``, each edit judged on every sink. The budget is then met at
-all three corners, with the L2 bank SRAMs the latest sinks at 339.7 ps at SS
-(the clock closure record in runs/ gives the detail).
+extraction the ECO's clock pass moves the sink buffers that are still late,
+and those of port registers later than the mean arrival plus 34 ps, onto
+earlier branch nets, each edit judged on every sink. The budget is then met
+at all three corners, with an engine register behind ``g_engine[4]`` the
+latest sink at 348.3 ps at SS (the release 1.1.1 mend record in runs/ gives
+the detail).
 
 A trunk at twice the width would have half the resistance, but where its
 wires met a via or a plain wire the union was no rectangle, which the kit
@@ -639,7 +638,7 @@ Alignment loss cause) and sets ``ID`` to 0xA1C1. We make it on the routed
 release 1.1 top, the way a frozen layout is changed, so the release 1.1
 sources and flow still build release 1.1.
 
-The change is deferred behind release 1.1.1, which mends two faults of
+The change is deferred behind release 1.1.1, which mends three faults of
 release 1.1 in the RTL and was laid out by a new run. When it is taken up,
 it starts from release 1.1.1's routed top, and the figures below, which come
 from release 1.1's databases, are found again.

@@ -483,6 +483,17 @@ and ideal clocks. Cells are placed standard cells without taps and endcaps.
      - 40,542 final (sign-off's count, trees and hold buffers included)
      - 56.1% final
      - :doc:`mend-run`
+   * - top-24
+     - aldeburgh_corr
+     - ``make signoff`` in a fresh clone of 2626d61 (the ECO's clock pass holds the port registers within 34 ps of the mean arrival); both levels ``SIGNOFF PASS`` (``core_clk`` port skew 26.1 ps at SS), every own check passes; IR 1.43%; the release 1.1.1 build
+     - +34.4
+     - 0
+     - +3.7 (FF, both modes)
+     - none
+     - 0
+     - 40,631 final (sign-off's count, trees and hold buffers included)
+     - 56.1% final
+     - :doc:`mend-run`
 
 Utilization of the top counts its own cells, the 20 SRAMs and the engine
 outlines (eight up to top-10, six from top-11) over the core, as the plan

@@ -1,10 +1,10 @@
-Release 1.1.1 mends (runs top-20 to top-23b)
-============================================
+Release 1.1.1 mends (runs top-20 to top-24)
+===========================================
 
 Three faults of release 1.1 were mended in the RTL, and the mended design was
 laid out by new runs rather than by a change on release 1.1's layout. Runs
-top-20 to top-21b laid out the first two mends, and runs top-22 to top-23b
-all three.
+top-20 to top-21b laid out the first two mends, and runs top-22 to top-24
+all three. Run top-24 is the release build.
 
 The faults and their tests
 --------------------------
@@ -693,3 +693,129 @@ registers against that mean: the clock pass triggers at 345 ps absolute,
 and the clock window step at the spread of all sinks. The next step is a
 clock pass trigger for port registers more than the port-skew limit, less
 a margin, from the mean arrival, with the same edits.
+
+Run top-24
+----------
+
+Commit 2626d61 adds a port pass to the ECO's clock pass. Sign-off holds the
+registers on a clock's port paths within 5% of the period (41.65 ps for
+``core_clk``) of the clock's mean arrival at its registers, at every
+corner. The pass finds those registers (the endpoints of the paths from the
+inputs and the startpoints of the paths to the outputs, macros aside), and
+moves each sink buffer whose port registers the placement estimate puts
+later than the mean plus ``ECO_PORT_WINDOW`` (34 ps, 7.65 ps inside the
+limit) onto an earlier branch: first its feed driver's input net, then
+branch nets within reach that are at least 5 ps earlier, each move judged on
+every sink as in the late pass, and rejected if it takes another port
+register out of the window or a sink over the insertion limit. It runs two
+rounds, since a move can free the next. A repair buffer left driving nothing
+is taken out. The clock window step reports the port registers' offsets
+before and after its swaps and swaps the leaves of port registers still
+later than the mean plus 34 ps to SLVT. The same commit counts the engine
+trees as run top-23b's own clock report read them (100 to 114 ps past the
+pin at SS, 68 to 80 at FF), in place of run top-16's figures.
+
+A probe of the first round on run top-23b's base route, before the commit,
+moved two of the three late sink buffers; the third was refused because it
+would have pushed 36 sinks past 350 ps while its neighbour still hung on the
+same repair buffer.
+
+Run top-24 is ``make signoff`` in a fresh clone of commit 2626d61 with an
+empty build folder. It took 6 h 17 min, beside a CI run for its first 38
+minutes: the engine and the top's base route 2 h 45 min, the ECO about
+2 h 25 min (each of its two full detailed routes about 40 minutes), sign-off
+36 min and the own checks 28 min. The base route came out as run top-23's (the ECO read
+the same 387.2 ps for the latest sink and the same repair buffer
+``wire8532``). The ECO's port pass read the mean arrival at the port
+registers' clock as 295.9 ps at SS and 219.9 ps at FF on the routed
+extraction, and found 29 of 480 port registers later than the mean plus
+34 ps, on three sink buffers:
+
+.. code-block:: text
+
+   FLW-0955 round 1: 29 of 480 port registers later than the mean (slow 295.9 ps, fast 219.9 ps) plus 34.0 ps, on 3 sink buffers
+   FLW-0977 clkbuf_leaf_57_core_clk_regs moved onto clknet_4_15_0_core_clk_regs for the port window
+   FLW-0977 clkbuf_leaf_96_core_clk_regs moved onto clknet_4_10_0_core_clk_regs for the port window
+   FLW-0955 round 2: 6 of 480 port registers later than the mean (slow 295.9 ps, fast 219.9 ps) plus 34.0 ps, on 1 sink buffers
+   FLW-0977 clkbuf_leaf_56_core_clk_regs moved onto clknet_4_12_0_core_clk_regs for the port window
+   FLW-0977 wire8532 taken out, since it drives nothing now
+   FLW-0956 3 sink buffer moves for the port window; port registers predicted about the mean: slow -22.7 to +35.2 ps, fast -22.5 to +32.8 ps
+
+In round 1, ``clkbuf_leaf_56`` was refused (36 sinks past 350 ps) and
+``clkbuf_leaf_57`` took its third candidate; in round 2, with
+``clkbuf_leaf_57`` gone from ``wire8532``, ``clkbuf_leaf_56`` moved and the
+repair buffer was left without loads. The prediction of +35.2 ps at SS is
+1.2 ps past the pass's own window and 6.45 ps inside sign-off's.
+
+On the routed extraction after the ECO, the clock window step read the port
+registers from -21.3 to +26.6 ps about a mean of 294.0 ps at SS and from
+-21.2 to +15.9 ps about 218.2 ps at FF before its swaps, and -19.7 to
++26.1 ps about 294.5 ps and -19.4 to +15.7 ps about 218.4 ps after them;
+the placement estimate had been 8.6 ps pessimistic for the latest port
+register at SS. The step's spread over all sinks came from 82.9 to 74.2 ps
+at SS (23 swaps), and the hold swaps left +3.7 ps of hold on the flow's
+extraction.
+
+Both levels give ``SIGNOFF PASS``:
+
+.. code-block:: text
+
+   pass port_skew/func/SS/core_clk: 0.026095 ns (at most 0.04165), u_chan_mgr.u_incr_receiver.word[1]$_DFFE_PP_/CLK at 0.3206, mean 0.2945; 0 of 479 port registers over
+   pass port_skew/func/TT/core_clk: 0.02024 ns (at most 0.04165), ...; 0 of 479 port registers over
+   pass port_skew/func/FF/core_clk: 0.019354 ns (at most 0.04165), u_chan_mgr.u_stream_out.entry[2][16]$_DFF_P_/CLK at 0.199, mean 0.2184; 0 of 479 port registers over
+   SIGNOFF PASS corr_engine: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aldeburgh_corr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top, sign-off)
+     - Top-23b
+     - Top-24
+   * - Setup, SS (ps)
+     - +33.1
+     - +34.4
+   * - Hold, FF, both modes (ps)
+     - +4.7
+     - +3.7
+   * - Mean ``core_clk`` arrival at the registers, SS (ps)
+     - 295.7
+     - 294.5
+   * - Port skew of ``core_clk``, SS / TT / FF (ps)
+     - 52.3 / 45.8 / 41.9
+     - 26.1 / 20.2 / 19.4
+   * - Clock skew, sign-off's figure (ps)
+     - 75.0
+     - 49.2
+   * - IR drop, worst rail
+     - 1.43%
+     - 1.43%
+   * - Power at TT, workload (mW)
+     - 204.3
+     - 204.3
+   * - Cell area (um2)
+     - 5532.2
+     - 5538.4
+   * - Cells
+     - 40,542
+     - 40,631
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+
+The engine came out as in run top-19 (setup +42.1 ps, hold +15.9 ps at FF,
+0.35% drop, 5.51 mW). The bench passed 19 of 19 items, coverage was 98.8%
+of lines and 97.8% of branches, and mutants were caught 27 of 30 and 19 of
+20 (the same four survivors).
+
+Every own check passed (156 items, ``scripts/own_checks.sh``): the own
+clock report gives 348.3, 295.3 and 269.5 ps of insertion and 73.7, 72.6
+and 73.5 ps of skew at SS, TT and FF, its latest sink an engine register
+behind ``g_engine[4]`` (engine pins 222.0 to 234.5 ps at SS, engine trees
+99.9 to 113.9 ps past the pin); flat timing gives +15.0 ps of setup at SS
+(``dump_axis_tready``) and +3.6 ps of hold at FF; scan shift passed 17 of
+17 chains, the four-state simulation 13 of 13, the SLVT share was 8.2%
+(7,556 of 91,661 cells), and all 12 Gray pointer buses met at SS and FF
+(worst skew 51.4 ps, worst delay 160.1 ps). The Gray pointer, reset sweep
+and timing tables under runs/ are now top-24's, and the layout is in
+``aldeburgh_corr_top24.png``.

@@ -11,57 +11,54 @@ channels with that error removed from each carrier. A channel manager
 exchanges NCO increments and dump records with the baseband processor over
 two 64-bit AXI4-Streams, and a register ring carries the configuration.
 
-![Top level after routing (run top-19)](runs/aldeburgh_corr_final.png)
+![Top level after routing (run top-24)](runs/aldeburgh_corr_top24.png)
 
 ## Status
 
-The released design is release 1.1 (commit 18f0e0d, run top-19), whose
-figures are in the table below: both levels give `SIGNOFF PASS` and every
-own check passes. Three faults of its RTL are mended on main (release
-1.1.1, in progress): a `TONE_INCR_0` copy taken at a commit was applied from
+The released design is release 1.1.1 (run top-24; its commit is named in
+the section below): both levels give `SIGNOFF PASS` and every own check
+passes, with the figures in the table below. It mends three faults of
+release 1.1's RTL: a `TONE_INCR_0` copy taken at a commit was applied from
 sample 1, a core reset could reload the status holding register while the
 ring side captured it, and a commit 126 or 127 cycles after a block's due
-time lost its epoch to a blank block. Release 1.1.1 is not signed off. Its
-latest layout, run top-23b (the base route of run top-23, commit f920d77,
-with the ECO and sign-off at commit 5ce0bb3), gives `SIGNOFF PASS` for the
-engine, and the top passes every check of sign-off but `clocks`: the
-`core_clk` port skew is 52.3 ps at SS against 41.65 ps. See the section
-below and [runs/mend-run.rst](runs/mend-run.rst).
+time lost its epoch to a blank block. Release 1.1 (commit 18f0e0d, run
+top-19) is superseded. Release 1.2 is deferred.
 
-## Targets and results (release 1.1)
+## Targets and results (release 1.1.1)
 
 Figures come from sign-off (`signoff run`, extracted parasitics, 5% OCV)
 unless the row names one of the project's own scripts, which read
 sign-off's parasitics of both levels linked flat. Both levels were built in
-run top-19.
+run top-24, one `make signoff` from an empty build folder.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.833 ns | engine +42.1 ps, top +32.0 ps | top-19 |
-| Hold at SS, TT and FF, both modes | met | engine +15.9 ps (FF); top +4.3 ps (FF, both modes) | top-19 |
-| Flat setup and hold, both levels linked (own script) | met | setup +17.6 ps at SS (`incr_axis_tlast`), hold +4.3 ps at FF | top-19 |
+| Core clock, setup at SS | 0.833 ns | engine +42.1 ps, top +34.4 ps | top-24 |
+| Hold at SS, TT and FF, both modes | met | engine +15.9 ps (FF); top +3.7 ps (FF, both modes) | top-24 |
+| Flat setup and hold, both levels linked (own script) | met | setup +15.0 ps at SS (`dump_axis_tready`), hold +3.6 ps at FF | top-24 |
 | Channels per 12,288-cycle block | 66 or more | 66 | bench `workload` |
 | Correction latency | 90 cycles or less | 75 | bench `workload` |
 | Epoch exit spread across lanes | 0 cycles | 0 | bench `workload` |
-| Reset sweep (20 runs) | all hold | 20 of 20 on the RTL and on the routed netlist from four starts ([table](runs/reset-sweep.rst)) | top-19 |
-| Coverage, lines and branches | 90% | top 98.8% and 97.7%; engine 100% and 100% | top-19 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 19; engine 30 and 16 | top-19 |
-| Insertion delay across both levels (own script) | 350 ps | 339.7 ps at SS (bank SRAM `u_bank_l2_s0_a`), 286.3 ps at TT, 260.4 ps at FF | top-19 |
-| Skew across both levels (own script) | 80 ps | 65.2 ps at SS, 60.7 ps at TT, 59.5 ps at FF | top-19 |
-| Clock slew at TT | 60 ps | engine 29.4 ps, top 43.4 ps | top-19 |
-| Gray pointer skew and delay (own script) | 200 ps, 700 ps | all 12 buses met at SS and FF, worst skew 27.0 ps, worst delay 149.0 ps (SS) ([table](runs/gray-pointers.rst)) | top-19 |
-| SLVT share (own script) | 28% | 8.4% over all cells (7,558 of 90,377) | top-19 |
-| Static IR drop, worst rail | 0.5% engine, 1.5% top | engine 0.35%, top 1.43% | top-19 |
-| DRC, LVS | clean | 0 and pass at both levels | top-19 |
-| Scan shift, 17 chains (own script) | every chain shifts | 17 of 17 | top-19 |
-| Four-state reset simulation (own script) | no control output unknown | 13 of 13 | top-19 |
-| Cells as placed | about 53,000 in the requirement (an estimate); about 73,800 in the corrected plan | 73,801 before trees and hold (6 x 7,161 + 30,835), which meets the corrected plan | top-19 |
+| Reset sweep (20 runs) | all hold | 20 of 20 on the RTL and on the routed netlist from four starts ([table](runs/reset-sweep.rst)) | top-24 |
+| Coverage, lines and branches | 90% | top 98.8% and 97.8%; engine 100% and 100% | top-24 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 19; engine 30 and 16 | top-24 |
+| Insertion delay across both levels (own script) | 350 ps | 348.3 ps at SS (an engine register behind `g_engine[4]`), 295.3 ps at TT, 269.5 ps at FF | top-24 |
+| Skew across both levels (own script) | 80 ps | 73.7 ps at SS, 72.6 ps at TT, 73.5 ps at FF | top-24 |
+| Port skew of `core_clk` (registers on port paths about the mean arrival) | 41.65 ps | 26.1 ps at SS, 20.2 ps at TT, 19.4 ps at FF | top-24 |
+| Clock slew at TT | 60 ps | engine 29.4 ps, top 40.2 ps | top-24 |
+| Gray pointer skew and delay (own script) | 200 ps, 700 ps | all 12 buses met at SS and FF, worst skew 51.4 ps, worst delay 160.1 ps (SS) ([table](runs/gray-pointers.rst)) | top-24 |
+| SLVT share (own script) | 28% | 8.2% over all cells (7,556 of 91,661) | top-24 |
+| Static IR drop, worst rail | 0.5% engine, 1.5% top | engine 0.35%, top 1.43% | top-24 |
+| DRC, LVS | clean | 0 and pass at both levels | top-24 |
+| Scan shift, 17 chains (own script) | every chain shifts | 17 of 17 | top-24 |
+| Four-state reset simulation (own script) | no control output unknown | 13 of 13 | top-24 |
+| Cells as placed | about 53,000 in the requirement (an estimate); about 73,800 in the corrected plan | 73,801 before trees and hold (6 x 7,161 + 30,835), which meets the corrected plan | engine-8 to engine-10, top-12 and top-13 (not counted again since) |
 | Die outline | 1.25:1 at 53% | 244.035 x 196.092 um (47,853 um2), 53% starting utilization | top-11 |
-| Power at TT, workload | none | 204.1 mW (engines 6 x 5.51 mW), an estimate for the SRAMs' share | top-19 |
+| Power at TT, workload | none | 204.3 mW (engines 6 x 5.51 mW), an estimate for the SRAMs' share | top-24 |
 
 The engine's placed count is taken before its clock tree and hold buffers,
 as the plan defines the count. Run records are in [runs/](runs/index.rst),
-and the runs of this table in [runs/clock-closure.rst](runs/clock-closure.rst).
+and the runs of this table in [runs/mend-run.rst](runs/mend-run.rst).
 
 ## Results for integration
 
@@ -73,7 +70,7 @@ and the runs of this table in [runs/clock-closure.rst](runs/clock-closure.rst).
 | Worst paths per mode and corner, IR drop per rail and level | [runs/timing-ir.rst](runs/timing-ir.rst) |
 | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels | `build/handoff/` after `make signoff` (not committed) |
 
-## Release 1.1.1, in progress
+## Release 1.1.1
 
 Release 1.1.1 mends three faults of release 1.1 in the RTL and changes
 nothing else (`ID` still reads 0xA1C0):
@@ -102,62 +99,29 @@ nothing else (`ID` still reads 0xA1C0):
 The bench passes 19 of 19 items on the mended RTL, with coverage of 98.8%
 of lines and 97.8% of branches and mutants caught 27 of 30 and 19 of 20.
 
-The first two mends were laid out in runs top-20 to top-21b. After two flow
-changes (clock buffers kept within 1 um of their rails' last via stack in
-`flow/scripts/supply_feeds.tcl`, and the clock window step in
-`flow/scripts/clock_window.tcl`), runs top-21 and top-21b met every own
-check and every check of sign-off but `record` (cell area 2.0% over run
-top-19's figure). The record was renewed from top-21b's layout (setup
-+31.5 ps, cell area 5551.7 um2).
+The mended RTL was laid out by new runs, not by a change on release 1.1's
+layout (runs top-20 to top-24, [runs/mend-run.rst](runs/mend-run.rst)).
+Four flow changes came with it, each in the stage named:
 
-Run top-22 (`make signoff` of commit 2303b1f, all three mends) missed the
-clock insertion and skew, sign-off's `core_clk` port skew and the recorded
-setup, because the tree builder hung five leaves on a slow repair buffer
-and padded the engine and clock gate branch with two more delay buffers
-than in run top-21. Two changes followed, each judged on top-22's
-placement before a full run:
+- Clock buffers are kept within 1 um of their rails' last via stack
+  (`flow/scripts/supply_feeds.tcl`).
+- The clock window step (`flow/scripts/clock_window.tcl`) swaps the
+  threshold voltage of early and late leaf buffers to narrow the spread.
+- The tree step (`flow/scripts/post_cts.tcl`) moves the tree builder's
+  repair buffers to the middle of their leaves and takes its delay buffers
+  off the engine and clock gate branches.
+- The ECO's clock pass (`flow/scripts/eco_clock.tcl`) moves a sink buffer
+  that is still late onto an earlier branch net, and moves the sink buffers
+  of port registers later than the clock's mean arrival plus 34 ps, so that
+  sign-off's port skew (5% of the period about the mean) holds; each move is
+  judged on every sink.
 
-- The tree step (`flow/scripts/post_cts.tcl`, commit f920d77) moves the
-  tree builder's repair buffers to the middle of their leaves with the
-  other leaf parents, and takes the tree builder's delay buffers off the
-  engine and clock gate branches (`CLOCK_TRUNK`'s stage count is `auto`:
-  stages go back ahead of the engines only while that brings them nearer
-  to the register median, and none did). At global routing the latest sink
-  came from 453.5 to 418.5 ps and the sinks over 345 ps from 2,927 to 934.
-- The ECO's clock pass (`flow/scripts/eco_clock.tcl`, commit 5ce0bb3)
-  moves a sink buffer that is still late onto the nearest branch net within
-  60 um that the estimate reaches at least 20 ps earlier, each move judged
-  on every sink.
-
-Run top-23 is `make signoff` in a fresh clone of f920d77 (3 h 48 min). Its ECO
-could not correct the last late group (an L2 bank SRAM at 387.2 ps on the
-flow's extraction), and the top failed `clocks` (port skew 55.9 ps) and
-`record` (setup +6.5 ps). Run top-23b takes top-23's build up to the base
-route into a clone of 5ce0bb3 and runs the ECO, sign-off, the own checks and
-the views again. Commit 5ce0bb3 changes only the ECO's clock pass and one
-ECO variable, but the run is not a single `make signoff` from an empty
-folder. Figures from top-23b:
-
-| Target | Limit | Run top-23b |
-|---|---|---|
-| Setup at SS, top | met | +33.1 ps |
-| Hold at FF, top, both modes | met | +4.7 ps |
-| Flat setup and hold, both levels (own script) | met | +11.5 ps at SS (`incr_axis_tvalid`), +4.7 ps at FF |
-| Insertion across both levels (own script) | 350 ps | 349.6 ps at SS (an engine register behind `g_engine[4]`), 296.5 at TT, 270.7 at FF |
-| Skew across both levels (own script) | 80 ps | 76.3, 73.7 and 74.5 ps |
-| Sign-off's `clocks` | port skew within 41.65 ps | `core_clk` 52.3 ps at SS, 45.8 at TT, 41.9 at FF (28, 24 and 2 of 479 port registers over), missed |
-| Sign-off's `record` | within 2% | met (setup +33.1 ps against +31.5, cell area 5532.2 um2 against 5551.7) |
-| Static IR drop, top | 1.5% | 1.43% |
-| Engine | all | `SIGNOFF PASS`, figures as in run top-19 |
-| DRC, LVS, Gray pointers, scan shift, four-state, SLVT share, bench and gate-level runs | as above | all met (scan 17 of 17, four-state 13 of 13, SLVT 8.3%) |
-| Power at TT, workload | none | 204.3 mW |
-
-The late port registers are the incoming stream's (`u_incr_receiver`), up
-to 348.0 ps at SS against a mean arrival of 295.7 ps. Taking the delay
-buffers out moved that mean 19 ps earlier than in run top-22, and no step
-of the flow judges port registers against it. The layout is in
-[runs/aldeburgh_corr_top23b.png](runs/aldeburgh_corr_top23b.png), and the
-result tables under runs/ are those of run top-23b.
+The release's figures come from run top-24: one `make signoff` in a fresh
+clone of commit 2626d61 with an empty build folder (6 h 17 min), which gave
+`SIGNOFF PASS` at both levels and passed every own check. The release
+commit differs from 2626d61 only in README.md, doc/ and runs/ (its result
+tables and pictures, not `runs/signoff.csv`), none of which a flow stage or
+sign-off reads for its figures.
 
 ## Release 1.2, deferred
 
@@ -215,7 +179,7 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on the sources (15 checks, 20 min 49 s on commit 1f237cf in a fresh clone with an empty HOME, alone on the machine; 41 min 15 s on 5ce0bb3 beside two ECO and sign-off runs) |
+| `make ci` | the landing checks (the test command CI runs): both levels through placement with their constraint, early sign-off and floorplan checks, the four-state simulation, and sign-off's lock, design, bench, coverage and mutants on the sources (15 checks; 20 min 49 s on commit 1f237cf in a fresh clone with an empty HOME, alone on the machine; on commit 2626d61, 15 of 15 in 38 min 6 s in a fresh clone with an empty HOME, beside the release run top-24) |
 | `make place-engine`, `make place-top` | each level through placement |
 | `make route-engine`, `make route-top` | each level to GDS; a GDS is streamed again only when its final DEF is newer |
 | `make eco-top` | the scripted ECO on the routed top (`flow/scripts/eco.tcl` in three passes: clock sinks on the routed extraction, functional repair, scan-shift repair and route; then the threshold-voltage step, the clock window step and the hold swaps), whose result sign-off reads |
@@ -228,42 +192,43 @@ A full `make signoff` took 2 h 35 min (run top-14) and 2 h 14 min (run
 top-15) on 15 cores (engine on 5 threads, top on 8). With the ECO's clock
 pass and its extra route it took 3 h 32 min (run top-19, including the
 own checks and the hand-off views), 3 h 10 min in run top-20, 3 h 5 min in
-run top-21, 3 h 24 min in run top-22 and 3 h 48 min in run top-23 (beside
-a second ECO and sign-off for most of its ECO).
+run top-21, 3 h 24 min in run top-22, 3 h 48 min in run top-23 (beside
+a second ECO and sign-off for most of its ECO) and 6 h 17 min in run
+top-24 (beside a CI run for its first 38 minutes; the ECO took about 2 h 25 min
+and the own checks 28 min).
 
 ## Open items
 
-- Release 1.1.1 is not signed off. Its latest layout (run top-23b) misses
-  sign-off's `core_clk` port skew (52.3 ps at SS against 41.65 ps, the
-  incoming stream's registers), and every other check of both levels and
-  every own check passes. No step of the flow judges port registers against
-  the mean arrival that the port skew counts from. The next step is a clock
-  pass trigger for port registers that lie more than the limit, less a
-  margin, from that mean, and then a new layout, after which
-  `doc/integration.rst` takes its figures
-  ([runs/mend-run.rst](runs/mend-run.rst)).
-- Run top-23b is not one `make signoff` from an empty folder: it took run
-  top-23's base route (commit f920d77) and ran the ECO and sign-off at
-  commit 5ce0bb3, which changes only the ECO's clock pass.
-- The own clock report of run top-23b meets the insertion with 0.4 ps to
-  spare at SS. Its latest sinks are engine registers: without the delay
-  buffers the engine trees read 100 to 114 ps past their pins at SS (88 to
-  107 ps in run top-22), which the ECO's clock pass does not see, because
-  it counts the engine trees as `ECO_ENGINE_TREE` from run top-16.
+- The own clock report of run top-24 meets the insertion with 1.7 ps
+  to spare at SS (348.3 ps, an engine register behind `g_engine[4]`). The engine trees read 100 to 114 ps past their
+  pins at SS (run top-23b's own clock report), and the ECO's clock pass
+  counts them so (`ECO_ENGINE_TREE`).
+- The engine clock pins' input slew is 122 to 181 ps at SS (read by a probe
+  on run top-23b's final database; the trunk and the engine branch are the
+  same in run top-24). Sign-off's clock slew check (60 ps at TT) reads the
+  top's own 6,811 register clock pins, not the engines' clock pins, and no
+  own check reads them either.
 - The clock pass's edit that moves a branch buffer whose loads are all late
-  onto its driver's input net was refused in both runs where it was tried
-  (top-23b, and the same database before the second edit was added), so it
-  has not changed a layout.
-- The clock pass judges its moves of late sink buffers on placement
-  estimates; in run top-23b it predicted 348.7 ps for the latest register
-  or SRAM sink and the window step read 348.3 ps on the routed extraction.
+  onto its driver's input net was refused in every run where it was tried
+  (top-23b, top-24, and top-23b's database before the second edit was
+  added). In run top-24 the port pass made the same kind of move for one
+  sink buffer (`clkbuf_leaf_56`, onto the input net of the repair buffer's
+  driver).
+- The clock pass judges its moves on placement estimates. In run top-24 the
+  port pass predicted the port registers from -22.7 to +35.2 ps about the
+  mean at SS, 1.2 ps past its own 34 ps window, and the window step read
+  -21.3 to +26.6 ps on the routed extraction. The pass holds the mean at the
+  value read before its edits, edits only port registers later than the
+  mean, and the earliest ones (-19.7 ps after the window step) are not
+  edited.
 - In run top-21b one of the ECO's clock buffers (`eco_branch_0`) still ends
   1.8 um past its bound after the clock pass's three rounds of moves and
   legalization, and the tree's `clkbuf_4_13_0` 0.2 um. Neither is among
   the worst drop spots.
 - The clock window step and the hold swaps are judged on the flow's
-  extraction with the engine trees counted from run top-16. On top-20b's
-  database the step read the same spread as the own clock report.
+  extraction with the engine trees counted from run top-23b's own clock
+  report. On top-20b's database the step read the same spread as the own
+  clock report.
 - The status crossing's wait after a core reset (127 core cycles, 106 ns)
   covers the ring side's synchronizer and capture only for a ring clock
   above about 28 MHz. The specification's 50 MHz is met, and no slower ring
@@ -299,14 +264,8 @@ a second ECO and sign-off for most of its ECO).
   the pass. The skew stays 14.8 ps inside its limit, but the pass's check
   that no clock's earliest sink gets earlier did not hold on the routed
   extraction ([runs/clock-closure.rst](runs/clock-closure.rst)).
-- The insertion is met with 10.3 ps to spare at SS. The latest sinks are
-  the L2 bank SRAMs (`u_bank_l2_s0_a` at 339.7 ps), which no step of the
-  flow corrects below the 345 ps trigger.
-- Hold at FF is +4.3 ps at sign-off and flat (run top-19), inside the 5 ps
-  margin that the ECO repairs to on the flow's extraction.
-- Run top-19's checkout was brought forward once during the run, to commit
-  9099e89, which changes only `runs/signoff.csv`. No flow stage reads that
-  file, but the run is not a build of a single commit from start to end.
+- Hold at FF is +3.7 ps at sign-off and +3.6 ps flat (run top-24), inside
+  the 5 ps margin that the ECO repairs to on the flow's extraction.
 - Sign-off extracts one set of parasitics and uses it at SS, TT and FF, so
   the three SPEF views are the same file.
 - The SRAMs have a typical-only model in the kit. Their timing is derated
@@ -337,7 +296,8 @@ Release 1.1 is commit 18f0e0d. It differs from commit 9099e89, the
 checkout of run top-19, only in the Makefile's `records` target, README.md,
 doc/, runs/ and `signoff/pending`. None of these is read by a flow stage,
 and sign-off reads only the last, whose one row (`clock_insertion`, a key of
-the project's own, which sign-off does not judge) the release removes. Its figures are those of the table above, from run top-19:
+the project's own, which sign-off does not judge) the release removes. Its figures come from run top-19 ([runs/clock-closure.rst](runs/clock-closure.rst),
+layout picture [runs/aldeburgh_corr_final.png](runs/aldeburgh_corr_final.png)):
 `SIGNOFF PASS` at both levels and every own check passing, so every target
 is met. The release moves the planned size to about 73,800 placed cells,
 leaves the floorplan's taps in place through the ECO (which adds none),
@@ -345,5 +305,8 @@ gives the dump queues a clock branch of their own, adds the ECO's clock
 pass judged on every sink, and finishes the style pass over rtl/ and tb/.
 Commit a5a4b02, named as release 1.1 before, landed with the clock
 insertion and skew missed (runs top-18 and top-18b) and is superseded by
-this commit. The open items above that concern release 1.1's runs are
+this commit. Run top-19's checkout was brought forward once during the
+run, to commit 9099e89, which changes only `runs/signoff.csv`; no flow
+stage reads that file, but the run is not a build of a single commit from
+start to end. The open items above that concern release 1.1's runs are
 open in the release.
