@@ -15,14 +15,14 @@ two 64-bit AXI4-Streams, and a register ring carries the configuration.
 
 ## Status
 
-The released design is release 1.1.1 (run top-24; its commit is named in
-the section below): both levels give `SIGNOFF PASS` and every own check
-passes, with the figures in the table below. It mends three faults of
-release 1.1's RTL: a `TONE_INCR_0` copy taken at a commit was applied from
-sample 1, a core reset could reload the status holding register while the
-ring side captured it, and a commit 126 or 127 cycles after a block's due
-time lost its epoch to a blank block. Release 1.1 (commit 18f0e0d, run
-top-19) is superseded. Release 1.2 is deferred.
+The released design is release 1.1.1 (commit e462b15, run top-24): both
+levels give `SIGNOFF PASS` and every own check passes, with the figures in
+the table below. It mends three faults of release 1.1's RTL: a `TONE_INCR_0`
+copy taken at a commit was applied from sample 1, a core reset could reload
+the status holding register while the ring side captured it, and a commit
+126 or 127 cycles after a block's due time lost its epoch to a blank block.
+Release 1.1 (commit 18f0e0d, run top-19) is superseded. Release 1.2 is
+deferred.
 
 ## Targets and results (release 1.1.1)
 
@@ -116,12 +116,12 @@ Four flow changes came with it, each in the stage named:
   sign-off's port skew (5% of the period about the mean) holds; each move is
   judged on every sink.
 
-The release's figures come from run top-24: one `make signoff` in a fresh
-clone of commit 2626d61 with an empty build folder (6 h 17 min), which gave
-`SIGNOFF PASS` at both levels and passed every own check. The release
-commit differs from 2626d61 only in README.md, doc/ and runs/ (its result
-tables and pictures, not `runs/signoff.csv`), none of which a flow stage or
-sign-off reads for its figures.
+Release 1.1.1 is commit e462b15. Its figures come from run top-24: one `make
+signoff` in a fresh clone of commit 2626d61 with an empty build folder (6 h
+17 min), which gave `SIGNOFF PASS` at both levels and passed every own
+check. The release commit differs from 2626d61 only in README.md, doc/ and
+runs/ (its result tables and pictures, not `runs/signoff.csv`), none of
+which a flow stage or sign-off reads for its figures.
 
 ## Release 1.2, deferred
 
